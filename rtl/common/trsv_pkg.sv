@@ -12,9 +12,9 @@ package trsv_pkg;
   localparam int READS_OUTSTANDING = 8;
 
   // Arithmetic pipeline depths, set by the FP units
-  localparam int FMA_MUL_STAGES = 2;
+  localparam int FMA_MUL_STAGES = 3;
   localparam int ADD_STAGES = 3;
-  localparam int FMA_REDUCE_LATENCY = 0;
+  localparam int FMA_REDUCE_LATENCY = FMA_MUL_STAGES + SLOTS + 3 * ADD_STAGES;
 
   // Matrix beat fields
   localparam int BEAT_ROW_LSB = 192;
