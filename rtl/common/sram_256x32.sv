@@ -2,6 +2,7 @@
 
 module sram_256x32 (
   input  logic          clk,
+  input  logic          test_mode,
   input  logic          ce,
   input  logic          we,
   input  logic [7:0]  addr,
@@ -14,7 +15,7 @@ module sram_256x32 (
 
   fakeram7_256x32 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
+    .ce_in   (ce & ~test_mode),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
@@ -23,7 +24,7 @@ module sram_256x32 (
 
   // Register read data at the macro, with no logic ahead of the flop
   always_ff @(posedge clk) begin
-    read_pending <= ce & ~we;
+    read_pending <= ce & ~we & ~test_mode;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module lane_diag_ring
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,
   input  logic                 clear,
 
   // Ingress push into the write queue
@@ -143,6 +144,7 @@ module lane_diag_ring
 
     sram_128x64 u_macro (
       .clk   (clk),
+      .test_mode (test_mode),
       .ce    (ce_q),
       .we    (we_q),
       .addr  (addr_q),

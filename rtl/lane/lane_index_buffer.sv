@@ -2,6 +2,7 @@
 
 module lane_index_buffer (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_n,
   input  logic        clear,
 
@@ -62,6 +63,7 @@ module lane_index_buffer (
 
     sram_256x32 u_macro (
       .clk   (clk),
+      .test_mode (test_mode),
       .ce    (ce_q),
       .we    (we_q),
       .addr  (addr_q),

@@ -6,6 +6,7 @@ module lane_value_buffer
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,
 
   // Ingress write into the writing half
   input  logic                 write_valid,
@@ -70,6 +71,7 @@ module lane_value_buffer
 
       sram_256x64 u_macro (
         .clk   (clk),
+        .test_mode (test_mode),
         .ce    (ce_q),
         .we    (we_q),
         .addr  (addr_q),

@@ -148,6 +148,7 @@ module trsv_lane
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .write_valid (value_write),
     .write_half  (write_half),
     .write_addr  (value_write_addr),
@@ -168,6 +169,7 @@ module trsv_lane
 
   lane_index_buffer u_index_buffer (
     .clk          (clk),
+    .test_mode    (test_mode),
     .rst_n        (rst_n),
     .clear        (clear),
     .write_valid  (index_write),
@@ -192,6 +194,7 @@ module trsv_lane
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .clear      (clear),
     .push_valid (ring_push),
     .push_data  (ring_push_data),
@@ -511,9 +514,9 @@ module trsv_lane
     end
   end
 
-  // test_mode, scan_in and the spare sum fields are unused in RTL
+  // scan_in and the spare sum fields are unused in RTL
   logic unused;
 
-  assign unused = test_mode ^ (^scan_in) ^ sum_set;
+  assign unused = (^scan_in) ^ sum_set;
 
 endmodule

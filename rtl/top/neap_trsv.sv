@@ -197,14 +197,19 @@ module neap_trsv (
     .hclk_crossing_rst_n (hclk_crossing_rst_n)
   );
 
-  // Slice the matrix streams; ready is forced low while the core reset is asserted
+  // Hold every stream handshake output low in core reset and in test mode
+  logic port_enable;
+
+  assign port_enable = core_rst_n & ~test_mode;
+
+  // Slice the matrix streams
   assign port_mat_tdata = {mat3_tdata, mat2_tdata, mat1_tdata, mat0_tdata};
   assign port_mat_tvalid = {mat3_tvalid, mat2_tvalid, mat1_tvalid, mat0_tvalid};
   assign port_mat_tlast = {mat3_tlast, mat2_tlast, mat1_tlast, mat0_tlast};
-  assign mat0_tready = slice_mat_tready[0] & core_rst_n;
-  assign mat1_tready = slice_mat_tready[1] & core_rst_n;
-  assign mat2_tready = slice_mat_tready[2] & core_rst_n;
-  assign mat3_tready = slice_mat_tready[3] & core_rst_n;
+  assign mat0_tready = slice_mat_tready[0] & port_enable;
+  assign mat1_tready = slice_mat_tready[1] & port_enable;
+  assign mat2_tready = slice_mat_tready[2] & port_enable;
+  assign mat3_tready = slice_mat_tready[3] & port_enable;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_mat_slice
     stream_slice #(
@@ -320,6 +325,7 @@ module neap_trsv (
 
   solution_store u_store (
     .clk        (clk),
+    .test_mode  (test_mode),
     .bank_ce    (bank_ce),
     .bank_we    (bank_we),
     .bank_addr  (bank_addr),
@@ -328,7 +334,7 @@ module neap_trsv (
   );
 
   // Load the right-hand side
-  assign rhs_tready = slice_rhs_tready & core_rst_n;
+  assign rhs_tready = slice_rhs_tready & port_enable;
 
   stream_slice #(
     .WIDTH         (RHS_BITS),
@@ -402,7 +408,7 @@ module neap_trsv (
   );
 
   assign sol_tdata = {{(256 - RHS_BITS){1'b0}}, slice_sol_tdata};
-  assign sol_tvalid = slice_sol_tvalid & core_rst_n;
+  assign sol_tvalid = slice_sol_tvalid & port_enable;
   assign unload_last_sent = sol_tvalid & sol_tready & sol_tlast;
 
   // Control the pass

@@ -2,6 +2,7 @@
 
 module solution_store (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic [3:0]       bank_ce,
   input  logic [3:0]       bank_we,
   input  logic [3:0][7:0]  bank_addr,
@@ -14,6 +15,7 @@ module solution_store (
     for (genvar m = 0; m < 3; m++) begin : g_macro
       sram_256x64 u_sram (
         .clk   (clk),
+        .test_mode (test_mode),
         .ce    (bank_ce[b]),
         .we    (bank_we[b]),
         .addr  (bank_addr[b]),
