@@ -69,6 +69,7 @@ module neap_trsv (
   localparam int RHS_BITS = BEAT_ROW_LSB + ROW_BITS;
 
   logic              core_rst_n;
+  logic              port_rst_n;
   logic [3:0]        lane_rst_n;
   logic              clk_crossing_rst_n;
   logic              host_rst_n;
@@ -190,6 +191,7 @@ module neap_trsv (
     .hclk                (hclk),
     .hresetn             (hresetn),
     .core_rst_n          (core_rst_n),
+    .port_rst_n          (port_rst_n),
     .lane_rst_n          (lane_rst_n),
     .clk_crossing_rst_n  (clk_crossing_rst_n),
     .host_rst_n          (host_rst_n),
@@ -200,7 +202,7 @@ module neap_trsv (
   // Hold every stream handshake output low in core reset and in test mode
   logic port_enable;
 
-  assign port_enable = core_rst_n & ~test_mode;
+  assign port_enable = port_rst_n & ~test_mode;
 
   // Slice the matrix streams
   assign port_mat_tdata = {mat3_tdata, mat2_tdata, mat1_tdata, mat0_tdata};

@@ -6,6 +6,7 @@ module reset_control (
   input  logic       hclk,
   input  logic       hresetn,
   output logic       core_rst_n,
+  output logic       port_rst_n,
   output logic [3:0] lane_rst_n,
   output logic       clk_crossing_rst_n,
   output logic       host_rst_n,
@@ -22,6 +23,14 @@ module reset_control (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (core_rst_n)
+  );
+
+  // Give the port handshake gates a synchronizer of their own, placed by the
+  // south pins, because core_rst_n fans out to every synchronous reset
+  reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (port_rst_n)
   );
 
   reset_sync u_host_reset (
