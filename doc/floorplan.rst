@@ -1,0 +1,319 @@
+Floorplan
+=========
+
+NEAP-TRSV is laid out in two levels. The lane partition ``trsv_lane`` is
+placed and routed once, and its abstract is placed four times in the top,
+``neap_trsv``, in a 2x2 arrangement around a horizontal spine that holds the
+solution store, the crossbar, the dispatcher, the stream slices, the registers
+and the pass-through bus. This guide shows how the outline, the macro rows, the
+pins, the power grid and the placement rules follow from the data flow, and how
+you rebuild and check them. All sizes are in micrometres and all timing is at
+the slow corner (SS, 0.63 V, 100 C).
+
+Building the layout
+-------------------
+
+Each level runs the OpenROAD flow scripts with the project's hooks in
+``flow/scripts`` and the settings in ``flow/trsv_lane/config.mk`` and
+``flow/neap_trsv/config.mk``. The netlists come from synthesis in
+``build/trsv_lane/synth`` and ``build/neap_trsv/synth``.
+
+==========================  ==============================================
+Target                      Result
+==========================  ==============================================
+``make floorplan-lane``     ``build/trsv_lane/floorplan.odb`` and ``.def``
+``make place-lane``         ``build/trsv_lane/place.odb`` and ``.def``
+``make cts-lane``           ``build/trsv_lane/cts.odb`` and ``.def``
+``make route-lane``         ``build/trsv_lane/route.odb`` and ``.def``
+``make gds-lane``           ``build/trsv_lane/final.gds``
+``make abstract-lane``      ``build/trsv_lane/abstract/`` (LEF, Liberty)
+``make report-place-lane``  slow-corner timing and global-route congestion
+``make check-floorplan``    the floorplan and scan check, both levels
+``make picture``            ``doc/images/trsv_lane.png`` and ``neap_trsv.png``
+``make outline``            the outline derived from the lane netlist
+==========================  ==============================================
+
+The same targets exist for the top with ``-top`` in place of ``-lane``. The
+top reads the lane abstract, so ``make abstract-lane`` comes first. While the
+lane is not yet routed, ``make abstract-lane LANE_ABSTRACT_FROM=3_place``
+writes the views from the placed lane. They are estimates, because the lane
+then has ideal clocks.
+
+Every stage keeps a key file in ``build/LEVEL/keys`` that holds the checksum of
+its inputs (netlist, constraints, settings and the hooks that the stage runs).
+A stage runs again when its key changes or when the stage before it was
+rebuilt, so an edit restarts the flow at the first stage that reads it. The
+timing views of a block are written one corner per session, from constraints
+without ``set_driving_cell``, because the timing model otherwise counts the
+port driver into every arc.
+
+Lane outline
+------------
+
+The lane is sized from its synthesized netlist at a starting utilization of
+62%, which counts standard cells and macros over the core area at the
+floorplan. Every flop is counted at the size of its scan flop, because the
+flops are replaced before placement and the scan flop is 25% wider. The lane
+core equals its die, so the macros can sit flush on the die edge with their
+M4 pins on the routing tracks.
+
+===================================  ============
+Lane netlist, first synthesis        value
+===================================  ============
+cells (11 macros)                    51,693
+flops, all replaced by ``SDFH``      13,682
+clock gates                          188
+standard cell area after scan swap   9,054.0 um2
+macro area                           5,999.1 um2
+core area at 62%                     24,279 um2
+===================================  ============
+
+The lane height is chosen so that the die comes out twice as wide as tall.
+With lane width ``W``, height ``H``, spine height ``S`` = 75.6, channel
+``C`` = 10.152 and lane offset ``o`` = 2.16 from the die edge, the die is
+``2W + C + 2o`` wide and ``2H + S + 2o`` tall. Setting the width to twice the
+height, with ``W = A / H``, gives ``2H^2 + (S + o - C/2) H - A = 0``, so
+``H`` = 93.5 for ``A`` = 24,279. ``H`` is rounded to whole rows (0.27) and
+``W`` to the grid that keeps the lane pins on the top's M5 tracks in every
+orientation (``W = 0.432 k + 0.216``).
+
+=============  ==================  ========================
+Outline        size                note
+=============  ==================  ========================
+lane           259.848 x 93.420    346 rows, 62.0% at floorplan
+top die        534.168 x 266.760   aspect 2.00
+=============  ==================  ========================
+
+``make outline`` repeats this derivation on a new lane netlist. When the
+lane netlist changes, the printed outline goes into ``LANE_WIDTH``,
+``LANE_HEIGHT`` and the top ``DIE_AREA``.
+
+Lane macro row
+--------------
+
+The eleven macros form one row along the lane's outer edge (south in the R0
+view). Every macro has all of its pins on one edge on M4: the west edge in R0
+and the east edge in MY. The macros therefore go in mirrored pairs, MY on the
+left and R0 on the right, with their pins facing a shared channel of 10.08.
+A 256x64 has 139 signal pins on its pin edge, so a channel takes 278 pins. It
+offers 280 M3 and 210 M5 vertical tracks, and M5 also runs over the macros,
+which block M1 to M4 only. The platform's separate 10 um halos would have made
+the row about 277 wide. Shared channels bring it to 200.88.
+
+Macro ``k`` of the value buffer holds elements ``2k`` and ``2k+1`` of half 0,
+and macro ``k+3`` the same elements of half 1. Each pair ``(k, k+3)`` shares a
+channel above FMA rows ``2k`` and ``2k+1``, so each row's 32-bit slice of the
+value bus stays short. The three diagonal-ring macros feed all six rows and sit
+in the middle of the lane: ring 0 (MY) faces ring 1 (R0) with ring 2 stacked on
+ring 1, all three on one channel. The two index macros sit at the east end,
+below the ports, next to ingress and the sequencer.
+
+=================  =======================  ======  ==========
+Group              macros                   width   x (R0)
+=================  =======================  ======  ==========
+value pair 0       value 0 MY, value 3 R0   43.52   0.000
+value pair 1       value 1 MY, value 4 R0   43.52   58.266
+diagonal ring      ring 0 MY, ring 1 and 2  43.52   116.532
+value pair 2       value 2 MY, value 5 R0   43.52   174.798
+index pair         index 0 MY, index 1 R0   26.80   233.064
+=================  =======================  ======  ==========
+
+The groups are spread evenly, the first and the last flush with the lane's ends,
+which leaves 14.7 of standard cell rows between neighbouring groups. Rows stay
+1.08 away from every macro (the tapcell halo). A soft placement blockage covers
+each pin channel, so global placement keeps logic out while timing repair can
+still place buffers there. The hook finds the macros by master name and takes
+them in name order.
+
+Top outline and spine
+---------------------
+
+The lanes are placed 2.16 from the die edges, with a plain channel of 10.152
+between the west and east lanes, within the 12 that the specification allows.
+The spine lies between the lane rows, from y = 95.58 to 171.18.
+
+=========  =====  =========================  ======================
+Lane       view   lower left                 pins towards
+=========  =====  =========================  ======================
+u_lane0    R0     2.160, 2.160               north, east end
+u_lane1    MY     272.160, 2.160             north, west end
+u_lane2    MX     2.160, 171.180             south, east end
+u_lane3    R180   272.160, 171.180           south, west end
+=========  =====  =========================  ======================
+
+The twelve store macros form a row along the north side of the spine (y =
+127.008 to 169.008), banks 0 and 1 in three mirrored pairs at the west end and
+banks 2 and 3 at the east end. The middle of the spine, between x = 154 and
+380, stays free of macros for the crossbar, the dispatcher and the stream
+slices, right at the lanes' port stretches. Below the macro row lies a
+macro-free strip from y = 96.66 to 125.93 (29.3 tall).
+
+The strip is sized by tracks. Over a macro only M6 runs east to west, since M4
+is blocked and M5 and M7 run north to south. The 552-bit pass-through bus
+therefore has to run in the strip, on M4 and M6. A strip of 29.3 has 610 M4
+and 457 M6 tracks, 854 after the global router's 20% derating, of which the
+bus takes 552 (65%). A cut through an inner bank also crosses the 394 wires of
+the outer bank (192 write data, 192 read data, address and enables). These
+have the strip's remaining 302 tracks and about 480 M6 tracks over the macros,
+after the M6 supply straps.
+
+Rows exist only in the spine. The margins and the lane channel carry wires
+alone. Cells there would crowd the M7 stream wires where they leave the die
+edge, as the first top placement showed.
+
+Pins
+----
+
+=================================  =======  =====================================
+Ports                              edge     stretch
+=================================  =======  =====================================
+``mat0_*``, ``mat2_*``             south    west of the centre, each under its side
+``rhs_*``, ``clk``, ``rst_n``      south    centre
+``sol_*``, ``mat3_*``, ``mat1_*``  south    east of the centre
+``hclk``, ``hresetn``, ``ahb_*``,  north    centre, 120 wide
+``irq``, ``scan_*``, ``test_mode``
+``mrb_in_*``                       east     mid-height, 40 tall, M4 and M6
+``mrb_out_*``                      west     mid-height, 40 tall, M4 and M6
+=================================  =======  =====================================
+
+The south and north pins sit over the lanes, so they are on M7 and their wires
+run north or south on M7 to the spine. The top buffers no port, because every
+port path ends on a register in the spine. The lane has all of its ports on
+its north edge in the 100 at its east end, on M5. In the top these stretches
+face the spine near the die centre in all four lanes.
+
+Pass-through stages
+-------------------
+
+The bus budget gives about 0.32 ns from ``mrb_in_*`` to the first stage, 0.67
+ns between the stages and 0.24 ns from the second stage to ``mrb_out_*``. The
+first-stage registers are therefore fixed next to their pins in a band 10.8
+wide, 1.08 from the east edge, and the second stage in the same band at the
+west edge, both centred at mid-height. Every other site of a band stays empty
+for buffers. The long hop between the stages then lies where the budget has
+room. The check holds each register within 40 of its pin. In the placed top
+the farthest register is 11.3 from its pin, and the pin-to-register wire costs
+about 6 ps.
+
+======================  ===========  ==================
+Path (placed top)       slack (ps)   note
+======================  ===========  ==================
+``mrb_in_*`` to stage 1  +327        input delay 495
+stage 1 to stage 2      +78          about 510 of wire
+stage 2 to ``mrb_out_*``  +212        output delay 495
+======================  ===========  ==================
+
+Routing layers
+--------------
+
+The lane routes signals on M2 to M6 and carries clocks from M4. The top routes
+signals up to M7. M8 and M9 carry power only. The check compares
+``MAX_ROUTING_LAYER`` with the top layer of each level's limits.
+
+Power grid
+----------
+
+The lane grid has M1 and M2 rails on the rows, M5 straps (0.12 wide, 2.16
+pitch) and M6 straps (0.288 wide, 5.4 pitch). The M6 straps are the lane's
+supply pins. Over each macro a grid of M5 straps at 2.16 joins the macro's
+horizontal M4 supply pins to the M6 straps.
+
+The top grid adds M7 (0.544 wide, 10.8 pitch), M8 and M9 (1.6 wide, 21.6
+pitch, 1.0 spacing) over the whole die, with the M9 straps as the top's
+supply pins. Over each lane only the M6-to-M7 vias are made, so the top reaches
+the lane pins from M7. The store macros get the same M5 grid as the lane
+macros, and the top's own cells get M1, M2, M5 and M6 as in the lane. The vias
+from M6 to M7 and from M7 to M8 use a cut pitch of 0.078, and those from M8 to
+M9 0.114, because the layout rules space these cuts wider than the LEF does.
+
+Static IR drop is at most 3% of the supply per rail, split as 2% for the top
+(to its own cells and to the lane pins) and 1% inside the lane (from its
+pins). At the typical corner's 0.70 V these are 14 mV and 7 mV. The macros
+draw 4 mW for each 256x64 and 2 mW for each smaller macro, which is 34 mW per
+lane and 48 mW for the store. In the lane the drop falls in the rails between M5 straps and in the via stacks
+under them, since the M6 straps are the pins. Taking 100 mW for a lane (the
+macros' 34 mW and about 66 mW of logic, to be replaced by the workload's
+figure), the cells draw about 6 uA per um2. A rail between straps 2.16 apart
+then drops under 0.1 mV, a via stack from M2 to M5 about 0.15 mV, and an M5
+strap collecting about 60 uA between M6 straps about 0.3 mV, under 1 mV in
+all against the 7 mV share. These are estimates from the grid sizes. The
+sign-off ir check, with the real power, is the measurement.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+hung on the register tree after it, about 50 ps ahead of their input
+registers. Every macro input needs 50 ps of hold, and an early clock gives it
+without hold buffers. The tree is built for a clock slew within 60 ps, under
+the 70 ps limit, with clock wires estimated on M5 (``set_wire_rc -clock``).
+Timing is repaired after the tree with the constraints read again and the
+clock propagated.
+
+Scan chains
+-----------
+
+After the floorplan every flop is replaced by its ``SDFH`` scan flop, which has
+only ``QN``, so every chain inverts once per flop. Flops with an asynchronous
+reset (the reset synchronizers) have no scan twin and stay off the chains.
+After the first global placement the flops of each clock domain are ordered
+along a serpentine through bands of 5.4, cut into equal pieces, and each
+piece is folded so that it starts and ends at its end nearer the scan ports.
+No chain ends on the first stage of a synchronizer (a flop whose data comes
+from another clock domain). ``scan_en`` reaches the flops through the buffer
+tree that repair builds. The chains are listed in
+``build/LEVEL/flow/results/asap7/LEVEL/base/scan_chains.txt``.
+
+=====  ==========  ===========  =========  ===============
+Level  clock       scan bits    chains     flops a chain
+=====  ==========  ===========  =========  ===============
+lane   ``clk``     0 to 7       8          1,705 to 1,711
+top    ``clk``     32 to 38     7          1,475 to 1,478
+top    ``hclk``    39           1          180
+=====  ==========  ===========  =========  ===============
+
+In the top, bits ``8L`` to ``8L+7`` of ``scan_in`` and ``scan_out`` go to
+lane ``L``.
+
+Headroom for the B0 revision
+----------------------------
+
+The B0 revision may add 3% of instances and move no cell more than 10 um.
+The A0 repair therefore aims at a slew of about 130 ps (``SLEW_MARGIN`` of 20%
+on the 160 ps limit), and global placement caps the cell density at 55% in a
+band 8.1 deep at the mouth of every macro pin channel and along every edge
+stretch that holds pins. The cap is lifted before legalization, which would
+otherwise take it for a hard blockage over the taps. The pass-through
+registers keep every other site of their bands free.
+
+Checking the floorplan
+----------------------
+
+``make check-floorplan`` reads the floorplan and placement databases of both
+levels and the flow settings, and prints one line for each check and a final
+``floorplan: N passed, M failed`` line. It fails when a database or a setting
+is missing.
+
+==========================  ==============================================
+Check                       rule
+==========================  ==============================================
+``starting_utilization``    lane cells and macros over the core at the
+                            floorplan within 1 point of 62%
+``routing_layers``          ``MAX_ROUTING_LAYER`` equals the limits'
+                            top layer, and no signal pin lies above it
+``macro_orientation``       every macro fixed, in R0 or MY
+``macro_pairs``             every macro faces a mirrored macro across at
+                            most the pin channel (10.14), or is stacked on one
+``macro_flush``             lane macros on the outer edge
+``value_pairs``             value macros ``k`` and ``k+3`` side by side
+``macro_halos``             no row within 1.08 of a macro or lane
+``channel_blockages``       a soft blockage over every pin channel
+``channel_contents``        logic fills at most 20% of a pin channel
+``pin_sides``               every port on its edge and stretch
+``lane_placement``          lanes R0, MY, MX, R180 in their quadrants
+``lane_channels``           channels between lanes at most 12
+``pass_stage_one``, ``two``  each stage register within 40 of its pin
+``scan_*``                  chains from ``scan_in`` to ``scan_out``, at
+                            most 2,000 flops, one clock each, every scan
+                            flop on a chain, none ending on a synchronizer
+==========================  ==============================================

@@ -1,0 +1,50 @@
+# neap_trsv layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = neap_trsv
+export DESIGN_NICKNAME = neap_trsv
+SRAM_MASTERS = fakeram_256x64
+
+# The lane comes in as a hardened block from its own build
+export ADDITIONAL_GDS = $(BLOCK_VIEW_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Outline
+# Derived in Floorplan, Top outline and spine.
+export DIE_AREA = 0 0 534.168 266.76
+export CORE_AREA = $(DIE_AREA)
+export LANE_OFFSET = 2.16
+export LANE_CHANNEL = 10.152
+export SPINE_HEIGHT = 75.6
+
+# Spine
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PIN_CHANNEL = 10.08
+export MACRO_HALO = 1.08
+export STORE_PAIR_GAP = 4.32
+export STORE_EDGE_OFFSET = 15.12
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_pass_place.tcl
+export PASS_BAND_WIDTH = 10.8
+export PASS_EDGE_KEEP = 1.08
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M7
+export MRB_PIN_SPAN = 40
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Scan chains: clock domain and scan port bits
+export SCAN_CHAINS = clk 32 38 hclk 39 39
+export SCAN_PORT_POINT = 0.5 1.0
+
+# Routing layers
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Port paths end on registers in the spine, behind M7 wires over the lanes.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,120 @@
+# Pass-through stage placement
+
+source $::env(FLOW_SCRIPTS)/layout_util.tcl
+
+set block [ord::get_db_block]
+lassign [core_box_um] core_left core_bottom core_right core_top
+set center_y [expr { ($core_bottom + $core_top) / 2 }]
+
+# Register behind a port, through buffers and inverters
+proc port_register { bterm } {
+  set towards_port [expr { [$bterm getIoType] eq "OUTPUT" }]
+  set net [$bterm getNet]
+  for { set hop 0 } { $hop < 4 && $net != "NULL" } { incr hop } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { $towards_port != [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_register $inst] } {
+        return $inst
+      }
+      foreach term [$inst getITerms] {
+        if { [$term getSigType] eq "SIGNAL" && [$term isOutputSignal] != $towards_port } {
+          set next [$term getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc port_registers { block pattern } {
+  set flops {}
+  foreach bterm [lsort -dictionary -index 0 [lmap term [$block getBTerms] {
+      list [$term getName] $term }]] {
+    lassign $bterm name term
+    if { [string match $pattern $name] } {
+      set flop [port_register $term]
+      if { $flop ne "" && [lsearch -exact $flops $flop] < 0 } {
+        lappend flops $flop
+      }
+    }
+  }
+  return $flops
+}
+
+# Free slots of a row band next to one edge, nearest to mid-height first
+# Every other slot is left empty, for port buffers now and for B0 later.
+proc edge_slots { block x_low x_high slot_width count center_y } {
+  set low [to_dbu $x_low]
+  set high [to_dbu $x_high]
+  set width [to_dbu $slot_width]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMax] > $low && [$box xMin] < $high } {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] <= $low && [$box xMax] >= $high } {
+      lappend rows [list [expr { abs([to_um [$box yMin]] - $center_y) }] $row]
+    }
+  }
+  set slots {}
+  foreach entry [lsort -real -index 0 $rows] {
+    set row [lindex $entry 1]
+    set y [[$row getBBox] yMin]
+    set spans [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]
+    for { set x $low } { $x + $width <= $high } { incr x [expr { 2 * $width }] } {
+      set free 1
+      foreach span $spans {
+        if { $x < [lindex $span 1] && $x + $width > [lindex $span 0] } {
+          set free 0
+        }
+      }
+      if { $free } {
+        lappend slots [list $x $y [$row getOrient]]
+      }
+      if { [llength $slots] >= $count } {
+        return $slots
+      }
+    }
+  }
+  return $slots
+}
+
+# Fix stage one beside mrb_in_* on the east edge and stage two beside mrb_out_* on the west edge
+# The long hop between the stages then lies between the registers, where the budget has room.
+set band $::env(PASS_BAND_WIDTH)
+set keep $::env(PASS_EDGE_KEEP)
+foreach { stage pattern x_low x_high } [list \
+    one "mrb_in_*" [expr { $core_right - $keep - $band }] [expr { $core_right - $keep }] \
+    two "mrb_out_*" [expr { $core_left + $keep }] [expr { $core_left + $keep + $band }]] {
+  set flops [port_registers $block $pattern]
+  set slot_width 0.0
+  foreach inst $flops {
+    set slot_width [expr { max($slot_width, [to_um [[$inst getMaster] getWidth]]) }]
+  }
+  set slot_width [snap_um [expr { $slot_width + 0.027 }] 0.054]
+  set slots [edge_slots $block $x_low $x_high $slot_width [llength $flops] $center_y]
+  if { [llength $slots] < [llength $flops] } {
+    utl::error FLW 940 "Only [llength $slots] slots for [llength $flops] stage $stage flops."
+  }
+  set slots [lsort -integer -index 1 $slots]
+  foreach inst $flops slot [lrange $slots 0 [expr { [llength $flops] - 1 }]] {
+    lassign $slot x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  lassign [lindex $slots 0] x0 y_low
+  lassign [lindex $slots [expr { [llength $flops] - 1 }]] x1 y_high
+  puts [format "Pass-through stage %s: %d flops fixed in x %.3f to %.3f, y %.3f to %.3f" \
+    $stage [llength $flops] $x_low $x_high [to_um $y_low] [to_um $y_high]]
+}
