@@ -1,0 +1,123 @@
+{
+  "top": "neap_trsv",
+  "files": [
+    "rtl/common/trsv_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/fp/fp_add.sv",
+    "rtl/fp/fp_fma_add.sv",
+    "rtl/fp/fp_mul.sv",
+    "rtl/lane/fma_row.sv",
+    "rtl/lane/lane_broadcast.sv",
+    "rtl/lane/lane_diag_ring.sv",
+    "rtl/lane/lane_entry_queue.sv",
+    "rtl/lane/lane_fetch.sv",
+    "rtl/lane/lane_fma_array.sv",
+    "rtl/lane/lane_index_buffer.sv",
+    "rtl/lane/lane_ingress.sv",
+    "rtl/lane/lane_sequencer.sv",
+    "rtl/lane/lane_value_buffer.sv",
+    "rtl/lane/lane_writeback.sv",
+    "rtl/lane/trsv_lane.sv",
+    "rtl/top/ahb_registers.sv",
+    "rtl/top/command_crossing.sv",
+    "rtl/top/crossbar.sv",
+    "rtl/top/dispatcher.sv",
+    "rtl/top/event_crossing.sv",
+    "rtl/top/head_queue.sv",
+    "rtl/top/neap_trsv.sv",
+    "rtl/top/passthrough.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/rhs_loader.sv",
+    "rtl/top/round_robin.sv",
+    "rtl/top/scoreboard.sv",
+    "rtl/top/solution_store.sv",
+    "rtl/top/solution_unloader.sv",
+    "rtl/top/status_crossing.sv",
+    "rtl/top/stream_output_slice.sv",
+    "rtl/top/stream_slice.sv",
+    "rtl/top/two_entry_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "neap_trsv_tb",
+    "files": [
+      "tb/tb_ahb_master.sv",
+      "tb/tb_matrix_source.sv",
+      "tb/tb_passthrough_check.sv",
+      "tb/tb_reset_check.sv",
+      "tb/tb_rhs_source.sv",
+      "tb/tb_solution_sink.sv",
+      "tb/neap_trsv_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backward",
+      "+test=mixed",
+      "+test=short_rows",
+      "+test=long_rows",
+      "+test=bank_collision",
+      "+test=fp_specials",
+      "+test=deadlock_abort",
+      "+test=core_reset",
+      "+test=ahb",
+      "+test=pass_boundary"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/trsv_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "trsv_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/neap_trsv/config.mk",
+    "sdc": [
+      "constraints/neap_trsv.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_solve_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

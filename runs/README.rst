@@ -1,0 +1,101 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is in ps,
+setup at SS and hold at FF. For a synthesis run, WNS is the slack of the
+layout estimate and TNS the total by ideal clocks before buffering. Area is in
+um2, macros and lane blocks included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - record
+   * - first synthesis
+     - ``trsv_lane``
+     - synthesis
+     - +9
+     - -13,648
+     - not timed
+     -
+     -
+     - 13,912
+     - ``synth-first.rst``
+   * - first synthesis
+     - ``neap_trsv``
+     - synthesis
+     - -69
+     - -4,722
+     - not timed
+     -
+     -
+     - 75,336
+     - ``synth-first.rst``
+   * - first placement
+     - ``trsv_lane``
+     - placement
+     - +30
+     - 0
+     - not timed
+     - 44 edges over, none short
+     -
+     - 15,751
+     - ``place-lane-1.rst``
+   * - chains folded to the ports
+     - ``trsv_lane``
+     - placement
+     - +47
+     - 0
+     - not timed
+     - 22 edges over, none short
+     -
+     - 15,753
+     - ``place-lane-1.rst``
+   * - first placement
+     - ``neap_trsv``
+     - placement
+     - -39
+     - -2,707
+     - not timed
+     -
+     -
+     - 114,562
+     - ``place-top-1.rst``
+   * - crossing bounds restored
+     - ``neap_trsv``
+     - placement
+     - -49
+     - -255
+     - not timed
+     -
+     -
+     - 114,362
+     - ``place-top-1.rst``
+   * - lane chains folded
+     - ``neap_trsv``
+     - placement
+     - +7
+     - 0
+     - not timed
+     - 9,400 edges short, peak 317%
+     -
+     - 114,608
+     - ``place-top-1.rst``
+   * - rows in the spine only
+     - ``neap_trsv``
+     - placement
+     - +31
+     - 0
+     - not timed
+     - none short, peak 145%
+     -
+     - 114,190
+     - ``place-top-1.rst``

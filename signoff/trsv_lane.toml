@@ -1,0 +1,71 @@
+# trsv_lane sign-off
+include = "signoff/trsv_lane.limits.toml"
+design = "designs/trsv_lane.json"
+
+[vars]
+build = "build/trsv_lane"
+
+[files]
+synth = "$build/synth/trsv_lane.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/trsv_lane.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trsv_lane.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Port budgets. Every spine-facing port is registered at the lane edge and faces a
+# spine register of the top about 125 um away, which takes 300 ps of each cycle.
+[[timing.port]]
+name = ["rst_n", "mat_*", "xb_*", "ctl_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Scan and test ports in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Drivers and loads
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SRAM macros with the project's own models, since the kit's OR each write into the word
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
