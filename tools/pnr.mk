@@ -8,6 +8,10 @@ PNR_THREADS ?= $(THREADS)
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew 40 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx12f_ASAP7_75t_R
 
+# Hooks of the top that use the router's own commands
+PNR_TOP_HOOKS := tools/laypnr/bus_layers.tcl
+PNR_TOP_VARS = BUS_LAYER_HOOK=$(abspath tools/laypnr/bus_layers.tcl)
+
 # One stage of the flow, as make targets of $(FLOW_HOME)/Makefile
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
