@@ -24,9 +24,11 @@ Target                      Result
 ``make floorplan-lane``     ``build/trsv_lane/floorplan.odb`` and ``.def``
 ``make place-lane``         ``build/trsv_lane/place.odb`` and ``.def``
 ``make cts-lane``           ``build/trsv_lane/cts.odb`` and ``.def``
+``make grt-lane``           ``build/trsv_lane/grt.odb`` and ``.def``
 ``make route-lane``         ``build/trsv_lane/route.odb`` and ``.def``
 ``make gds-lane``           ``build/trsv_lane/final.gds``
 ``make abstract-lane``      ``build/trsv_lane/abstract/`` (LEF, Liberty)
+``make b0-estimate``        the B0 estimate of both routed levels
 ``make report-place-lane``  slow-corner timing and global-route congestion
 ``make check-floorplan``    the floorplan and scan check, both levels
 ``make picture``            ``doc/images/trsv_lane.png`` and ``neap_trsv.png``
@@ -42,10 +44,20 @@ then has ideal clocks.
 Every stage keeps a key file in ``build/LEVEL/keys`` that holds the checksum of
 its inputs (netlist, constraints, settings and the hooks that the stage runs).
 A stage runs again when its key changes or when the stage before it was
-rebuilt, so an edit restarts the flow at the first stage that reads it. The
-timing views of a block are written one corner per session, from constraints
-without ``set_driving_cell``, because the timing model otherwise counts the
-port driver into every arc.
+rebuilt, so an edit restarts the flow at the first stage that reads it.
+
+Global routing (``grt-``) is a stage of its own, so that you can judge
+overflow and timing there before detailed routing starts. ``make gds-lane``
+ends with a report of the routed timing at each corner, on the extracted
+parasitics read once for each corner, in
+``build/LEVEL/flow/reports/asap7/LEVEL/base/6_final_timing.rpt``.
+
+The timing views of a block are written one corner per session (slow,
+typical and fast), from constraints without ``set_driving_cell``, because the
+timing model otherwise counts the port driver into every arc. The abstract
+LEF fills each routed layer of the lane with one obstruction, and the hook
+then opens a window 72 nm wider than each signal pin on every side, so that
+the top's router can reach the pins.
 
 Lane outline
 ------------
@@ -105,7 +117,10 @@ and macro ``k+3`` the same elements of half 1. Each pair ``(k, k+3)`` shares a
 channel above FMA rows ``2k`` and ``2k+1``, so each row's 32-bit slice of the
 value bus stays short. The three diagonal-ring macros feed all six rows and sit
 in the middle of the lane: ring 0 (MY) faces ring 1 (R0) with ring 2 stacked on
-ring 1, all three on one channel. The two index macros sit at the east end,
+ring 1, all three on one channel. Ring 2 stands 0.192 (four M4 tracks) above
+ring 1 (``MACRO_STACK_GAP``). Abutted, the lowest pin of ring 2, 48 nm above
+its edge, had no legal M4 access beside the obstruction of ring 1, and the
+router left one spacing violation there. The two index macros sit at the east end,
 below the ports, next to ingress and the sequencer.
 
 =================  =======================  ======  ==========
@@ -187,6 +202,9 @@ Pass-through stages
 
 The bus budget gives about 0.32 ns from ``mrb_in_*`` to the first stage, 0.67
 ns between the stages and 0.24 ns from the second stage to ``mrb_out_*``. The
+nets between the stages, and the repeaters that repair adds on them, are held
+to M4 to M7. On the spine's lower layers the hop missed by 326 ps at global
+route. The
 first-stage registers are therefore fixed next to their pins in a band 10.8
 wide, 1.08 from the east edge, and the second stage in the same band at the
 west edge, both centred at mid-height. Every other site of a band stays empty
@@ -210,6 +228,11 @@ The lane routes signals on M2 to M6 and carries clocks from M4. The top routes
 signals up to M7. M8 and M9 carry power only. The check compares
 ``MAX_ROUTING_LAYER`` with the top layer of each level's limits.
 
+The top skips the repair at global route. That repair buffers every net that
+runs over a block for sharper edges, which no limit asks for, and at the top
+it added 23,618 buffers on 21,479 nets and a quarter more overflow. Setup and
+slew that routing adds at the top are therefore not repaired yet.
+
 Power grid
 ----------
 
@@ -225,6 +248,10 @@ the lane pins from M7. The store macros get the same M5 grid as the lane
 macros, and the top's own cells get M1, M2, M5 and M6 as in the lane. The vias
 from M6 to M7 and from M7 to M8 use a cut pitch of 0.078, and those from M8 to
 M9 0.114, because the layout rules space these cuts wider than the LEF does.
+
+The final report gives M8 and M9 the resistance of the extraction rules,
+which the platform leaves at zero, so that its drop analysis can run on the
+top's grid.
 
 Static IR drop is at most 3% of the supply per rail, split as 2% for the top
 (to its own cells and to the lane pins) and 1% inside the lane (from its
@@ -242,13 +269,51 @@ sign-off ir check, with the real power, is the measurement.
 Clock tree
 ----------
 
-The SRAM clock pins are taken off the clock net before the tree is built and
-hung on the register tree after it, about 50 ps ahead of their input
-registers. Every macro input needs 50 ps of hold, and an early clock gives it
-without hold buffers. The tree is built for a clock slew within 60 ps, under
-the 70 ps limit, with clock wires estimated on M5 (``set_wire_rc -clock``).
-Timing is repaired after the tree with the constraints read again and the
-clock propagated.
+Each level has one tree for ``clk`` (and the top one for ``hclk``), built for
+a register slew within 60 ps, under the 70 ps limit, with clock wires
+estimated on M5 (``set_wire_rc -clock``). Taps are the nets that a clock
+reaches through buffers alone, so that nothing is ever hung behind a clock
+gate. After the tree, the nets are repaired for slew and then timing is
+repaired with the constraints read again and the clocks propagated.
+
+The SRAM clock pins are taken off the clock net before the tree is built. Each
+macro then gets a chain of two buffers of its own: a feed buffer at a tap,
+which loads the tap with one input, and a pin buffer beside the macro clock
+pin, which drives its 25 fF. The hook times the ten best taps for each macro,
+in three passes, and trims the pin buffer's size (BUFx4f to BUFx12f) until
+the clock reaches the macro ``SRAM_CLOCK_LEAD`` (50 ps) before the mean
+arrival at the registers that drive its inputs. The lead is held at the fast
+corner, where hold binds, and is about twice as large at the slow corner.
+Every macro input needs 50 ps of hold, and the early clock gives it without
+hold buffers.
+
+==========================  ===============  ================
+SRAM lead after the tree    fast corner      slow corner
+==========================  ===============  ================
+lane, 11 macros             44.7 to 50.7 ps  84.1 to 98.6 ps
+top, 12 store macros        40.1 to 61.6 ps  89.0 to 138.9 ps
+==========================  ===============  ================
+
+The store macros lie at the ends of the spine, where few tree nets arrive at
+the right time, and their feed wires run up to 214 um. Two of them break the
+70 ps clock slew limit at the pin buffer's input in the routed top.
+
+In the top, the tree builder takes the lanes' clock pins as sinks with the
+clock tree delay of the lane view (``max_clock_tree_path``, about 400 ps at
+the slow corner), so the lane registers and the top registers come out
+together. The top registers therefore sit about 580 ps deep at the slow
+corner. Inputs may change right at the mean clock arrival
+(``set_input_delay -min 0``), and in a tree that deep, 5% OCV alone asks for
+30 to 100 ps of hold padding on each input bit. Leaf clusters in which at
+least half of the registers sit behind an input port are therefore moved to
+a tap ``PORT_CLOCK_LEAD`` (40 ps at the fast corner) earlier, which the port
+budgets leave room for.
+
+Hold is repaired with a margin of 10 ps on the 5 ps hold uncertainty, so the
+routed lane already meets the 10 ps uncertainty of the B0 revision. The routed
+top misses it on 22 ends, where routing took back part of what the repair at
+the tree gave. Hold padding may use the HB delay cells, which give about twice
+the delay per area of BUFx2. All other weak ``xp`` cells stay barred.
 
 Scan chains
 -----------
@@ -285,6 +350,12 @@ band 8.1 deep at the mouth of every macro pin channel and along every edge
 stretch that holds pins. The cap is lifted before legalization, which would
 otherwise take it for a hard blockage over the taps. The pass-through
 registers keep every other site of their bands free.
+
+``make b0-estimate`` reads the routed database of each level with its
+extracted parasitics, times hold at the B0 uncertainty of 10 ps and slew
+against 110 ps, and prints histograms of both with the cells that B0 must add
+or resize and the room for them within 10 um. The run record *B0 estimate
+from the first routed layouts* holds the results.
 
 Checking the floorplan
 ----------------------

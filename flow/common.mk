@@ -28,8 +28,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BLOCK_VIEW_FAST_LIBS
 
 # Cells
 # The platform assigns DONT_USE_CELLS after this file is read, hence the override.
-# Scan flops stay usable so that the resizer can size them after the swap.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFL* DFFHQx4* DHL* DLL*
+# Scan flops stay usable so that the resizer can size them after the swap. The weak xp
+# cells stay barred but for the HB delay cells, which pad hold with about twice the delay
+# per area of BUFx2 (HB4xp67 against BUFx2 at the fast corner).
+XP_FAMILIES = A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 AOI32 \
+  AOI321 AOI322 AOI33 AOI331 AOI332 AOI333 FILLER HA INV MAJI NAND2 NAND3 NAND4 NAND5 \
+  NOR2 NOR3 NOR4 NOR5 O2A1O1I OAI21 OAI211 OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 \
+  OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix xp*_ASAP7*,$(XP_FAMILIES)) \
+  ICG* SDFL* DFFL* DFFHQx4* DHL* DLL*
 export SCAN_FLOP_MASTERS = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4
 export SCAN_MAX_LENGTH = 2000
 
@@ -55,21 +62,6 @@ export ECO_HEADROOM_DENSITY = 55
 export ECO_HEADROOM_DEPTH = 8.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
-
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
-export CTS_CLOCK_LAYER = M5
-export SRAM_CLOCK_LEAD = 50
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
-export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
 
 # Reports
 export SKIP_REPORT_METRICS = 1

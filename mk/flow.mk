@@ -50,9 +50,11 @@ $(BUILD)/$(2)/keys/place.key: FORCE
 	  $(FLOW_SCRIPT_DIR)/eco_headroom.tcl $(FLOW_SCRIPT_DIR)/eco_headroom_release.tcl \
 	  $(FLOW_SCRIPT_DIR)/place_repair.tcl,)
 $(BUILD)/$(2)/keys/cts.key: FORCE
-	$$(call update_key,$(FLOW_SCRIPT_DIR)/cts_pre.tcl $(FLOW_SCRIPT_DIR)/cts_post.tcl,)
+	$$(call update_key,flow/cts.mk tools/pnr.mk $(FLOW_SCRIPT_DIR)/cts_pre.tcl $(FLOW_SCRIPT_DIR)/cts_post.tcl,)
 $(BUILD)/$(2)/keys/route.key: FORCE
-	$$(call update_key,$(FLOW_SCRIPT_DIR)/grt_pre.tcl $(FLOW_SCRIPT_DIR)/grt_post.tcl,)
+	$$(call update_key,flow/route.mk $(FLOW_SCRIPT_DIR)/grt_pre.tcl $(FLOW_SCRIPT_DIR)/grt_post.tcl,)
+$(BUILD)/$(2)/keys/final.key: FORCE
+	$$(call update_key,$(FLOW_SCRIPT_DIR)/final_timing.tcl $(FLOW_SCRIPT_DIR)/final_layers.tcl,)
 
 $(BUILD)/$(2)/floorplan.odb: $(BUILD)/$(2)/keys/floorplan.key
 	$$($(1)_FLOW) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
@@ -66,12 +68,16 @@ $(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/place.odb $(BUILD)/$(2)/keys/cts.key
 	$$($(1)_FLOW) do-cts
 	$$(call save_stage,$$($(1)_RESULTS)/4_cts.odb,$(BUILD)/$(2)/cts)
 
-$(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/cts.odb $(BUILD)/$(2)/keys/route.key
-	$$($(1)_FLOW) do-route
+$(BUILD)/$(2)/grt.odb: $(BUILD)/$(2)/cts.odb $(BUILD)/$(2)/keys/route.key
+	$$($(1)_FLOW) do-5_1_grt
+	$$(call save_stage,$$($(1)_RESULTS)/5_1_grt.odb,$(BUILD)/$(2)/grt)
+
+$(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/grt.odb
+	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call save_stage,$$($(1)_RESULTS)/5_route.odb,$(BUILD)/$(2)/route)
 
-$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/route.odb
-	$$($(1)_FLOW) do-finish do-gds
+$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/route.odb $(BUILD)/$(2)/keys/final.key
+	$$($(1)_FLOW) PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_SCRIPT_DIR)/final_layers.tcl) do-finish do-gds
 	$$(call save_stage,$$($(1)_RESULTS)/6_final.odb,$(BUILD)/$(2)/final)
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
@@ -80,10 +86,19 @@ report-place-$(1) report-cts-$(1) report-route-$(1): report-%-$(1):
 	$$($(1)_FLOW) CORNERS=slow run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT_DIR)/report_stage.tcl) \
 	  REPORT_STAGE=$$(STAGE_$$*) RUN_LOG_NAME_STEM=report_$$*
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1)
+# B0 hold and slew estimate from the routed database
+.PHONY: b0-estimate-$(1)
+b0-estimate-$(1): $(BUILD)/$(2)/final.gds
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath scripts/b0_estimate.tcl) RUN_LOG_NAME_STEM=b0_estimate \
+	  B0_HOLD_UNCERTAINTY=10 B0_MAX_TRANSITION=110 B0_MOVE_LIMIT=10 > $(BUILD)/$(2)/b0_estimate.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(2)/b0_estimate.log; exit 1; }
+	grep '^B0 estimate' $(BUILD)/$(2)/b0_estimate.log
+
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
 floorplan-$(1): $(BUILD)/$(2)/floorplan.odb
 place-$(1): $(BUILD)/$(2)/place.odb
 cts-$(1): $(BUILD)/$(2)/cts.odb
+grt-$(1): $(BUILD)/$(2)/grt.odb
 route-$(1): $(BUILD)/$(2)/route.odb
 gds-$(1): $(BUILD)/$(2)/final.gds
 endef
@@ -95,21 +110,25 @@ STAGE_route := 5_route
 # The top reads the lane as a hardened block
 LANE_VIEW_FILES := $(LANE_VIEWS)/trsv_lane.lef $(LANE_VIEWS)/trsv_lane_slow.lib \
   $(LANE_VIEWS)/trsv_lane_fast.lib
-TOP_BLOCK_VARS := BLOCK_VIEW_LEFS=$(abspath $(LANE_VIEWS)/trsv_lane.lef) \
+TOP_BLOCK_VARS := $(PNR_TOP_VARS) BLOCK_VIEW_LEFS=$(abspath $(LANE_VIEWS)/trsv_lane.lef) \
   BLOCK_VIEW_SLOW_LIBS=$(abspath $(LANE_VIEWS)/trsv_lane_slow.lib) \
   BLOCK_VIEW_FAST_LIBS=$(abspath $(LANE_VIEWS)/trsv_lane_fast.lib) \
   BLOCK_VIEW_GDS=$(abspath $(LANE_VIEWS)/trsv_lane.gds)
 
 $(eval $(call level_rules,lane,trsv_lane,$(LANE_NETLIST),$(LANE_SDC),,))
-$(eval $(call level_rules,top,neap_trsv,$(TOP_NETLIST),$(TOP_SDC),$(LANE_VIEW_FILES),$(TOP_BLOCK_VARS)))
+$(eval $(call level_rules,top,neap_trsv,$(TOP_NETLIST),$(TOP_SDC),$(LANE_VIEW_FILES) $(PNR_TOP_HOOKS),$(TOP_BLOCK_VARS)))
 
 # Lane views, one corner a session
+# The typical view serves power at the top; its libraries are named here, since the
+# layout itself is timed at the slow and fast corners only.
+LANE_VIEW_CORNERS := slow typical fast
+LANE_TYPICAL_LIBS := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)'
 LANE_ABSTRACT_ODB := $(LANE_DIR)/$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 5_route,route,$(patsubst 6_final,final.gds,$(LANE_ABSTRACT_FROM))))).odb
 $(LANE_VIEWS)/trsv_lane.lef: $(if $(filter 6_final,$(LANE_ABSTRACT_FROM)),$(LANE_DIR)/final.gds,$(LANE_ABSTRACT_ODB)) \
     $(FLOW_SCRIPT_DIR)/write_views.tcl
 	@mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
-	  $(lane_FLOW) CORNERS=$$corner ABSTRACT_SOURCE=$(LANE_ABSTRACT_FROM) run \
+	for corner in $(LANE_VIEW_CORNERS); do \
+	  $(lane_FLOW) CORNERS=$$corner $(LANE_TYPICAL_LIBS) ABSTRACT_SOURCE=$(LANE_ABSTRACT_FROM) run \
 	    RUN_SCRIPT=$(abspath $(FLOW_SCRIPT_DIR)/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	  cp $(lane_RESULTS)/trsv_lane_$$corner.lib $(LANE_VIEWS)/; \
 	done
@@ -144,8 +163,9 @@ endef
 $(eval $(call picture_rules,lane,trsv_lane,,1200))
 $(eval $(call picture_rules,top,neap_trsv,$(LANE_VIEWS)/trsv_lane.lef,2600))
 
-.PHONY: picture
+.PHONY: picture b0-estimate
 picture: picture-lane picture-top
+b0-estimate: b0-estimate-lane b0-estimate-top
 
 # Floorplan and scan targets on the placed design
 # Each stage is checked in a session of its own; a session that ends without its

@@ -99,3 +99,93 @@ um2, macros and lane blocks included.
      -
      - 114,190
      - ``place-top-1.rst``
+   * - SRAM pins straight on tree nets
+     - ``trsv_lane``
+     - clock tree
+     - +24
+     - 0
+     - +10 (repair margin)
+     -
+     -
+     -
+     - ``cts-lane-1.rst``
+   * - SRAM pins behind two buffers
+     - ``trsv_lane``
+     - clock tree
+     - +28
+     - 0
+     - +10 (repair margin)
+     -
+     -
+     -
+     - ``cts-lane-1.rst``
+   * - first route, ring 2 abutted
+     - ``trsv_lane``
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 33 edges over derated capacity, none short
+     - 1
+     -
+     - ``route-lane-1.rst``
+   * - final run
+     - ``trsv_lane``
+     - GDS and views
+     - +27
+     - 0
+     - +8
+     - 41 edges over derated capacity, none short
+     - 0
+     - 16,247
+     - ``route-lane-1.rst``
+   * - lane abstract from the routed lane
+     - ``neap_trsv``
+     - global route, stopped without pin access
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-top-1.rst``
+   * - pin windows, stock repair
+     - ``neap_trsv``
+     - global route
+     - -234
+     - -66,600
+     - 10.5% hold cells
+     - 35,525 edges over derated capacity
+     - 1,208 after round 4, stopped
+     -
+     - ``route-top-1.rst``
+   * - bus held to M4 to M7
+     - ``neap_trsv``
+     - global route
+     - -137
+     -
+     -
+     - 50,038 edges over derated capacity
+     -
+     -
+     - ``route-top-1.rst``
+   * - HB cells, port clusters early
+     - ``neap_trsv``
+     - global route
+     - -214
+     - -52,326
+     - 5.6% hold cells
+     - 63,967 edges over derated capacity
+     -
+     -
+     - ``cts-top-1.rst``
+   * - final run, no repair at global route
+     - ``neap_trsv``
+     - GDS with lanes merged
+     - -239
+     - -31,434
+     - -0.1
+     - 47,152 edges over derated capacity, none short
+     - 0
+     - 113,801
+     - ``route-top-1.rst``

@@ -179,6 +179,8 @@ foreach inst $macros {
   }
 }
 # A macro stacked on a paired macro of the same orientation shares its pin channel.
+# The stack may leave the gap that MACRO_STACK_GAP sets between the two.
+set stack_gap [expr { [dict exists $settings MACRO_STACK_GAP] ? [setting MACRO_STACK_GAP] : 0.0 }]
 foreach name $unpaired {
   set inst [$block findInst $name]
   lassign [box_um [$inst getBBox]] left bottom right top
@@ -186,7 +188,7 @@ foreach name $unpaired {
     lassign [box_um [$other getBBox]] other_left other_bottom other_right other_top
     if { $other ne $inst && [$other getOrient] eq [$inst getOrient] && \
            abs($other_left - $left) < 0.001 && \
-           (abs($other_top - $bottom) < 0.001 || abs($other_bottom - $top) < 0.001) && \
+           (abs($other_top + $stack_gap - $bottom) < 0.001 || abs($other_bottom - $stack_gap - $top) < 0.001) && \
            [lsearch -exact $unpaired [$other getName]] < 0 } {
       set unpaired [lsearch -all -inline -not -exact $unpaired $name]
     }

@@ -27,6 +27,7 @@ export STORE_EDGE_OFFSET = 15.12
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_pass_place.tcl
 export PASS_BAND_WIDTH = 10.8
 export PASS_EDGE_KEEP = 1.08
+export PASS_STAGE_ONE = u_passthrough.*_stage1*
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -48,3 +49,6 @@ export MAX_ROUTING_LAYER = M7
 # Port paths end on registers in the spine, behind M7 wires over the lanes.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
+
+# Clock tree and routing
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk

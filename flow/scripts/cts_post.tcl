@@ -7,12 +7,11 @@ set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock arrival at a pin at the slow corner, midway between early and late
-proc clock_arrival { pin_name } {
+# Clock arrival at a pin in one scene, midway between early and late
+proc clock_arrival { pin_name scene } {
   set pin [get_pins -quiet $pin_name]
-  set scene [expr { "slow" in $::env(CORNERS) ? [list -scene slow] : {} }]
   if { [llength $pin] != 1 || \
-         [catch { with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin] }] } {
+         [catch { with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin] }] } {
     return ""
   }
   if { [regexp {\(\S+ \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
@@ -21,100 +20,411 @@ proc clock_arrival { pin_name } {
   return ""
 }
 
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# Mean clock arrival of a macro's input registers in one scene
+proc register_arrival { registers scene } {
+  set arrivals {}
+  foreach register $registers {
+    set arrival [clock_arrival "[$register getName]/CLK" $scene]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    return ""
+  }
+  return [mean $arrivals]
+}
+
 # Registers that drive a macro's inputs, through at most three levels of logic
+# Buffers and inverters count as no level, since repair strings them on long wires.
 proc input_registers { inst } {
   set found {}
   set nets {}
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
+      lappend nets [list [$iterm getNet] 0]
     }
   }
-  for { set level 0 } { $level < 4 && [llength $nets] > 0 } { incr level } {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isOutputSignal] } {
-          continue
-        }
-        set driver [$iterm getInst]
-        if { [is_register $driver] } {
-          lappend found $driver
-        } elseif { [[$driver getMaster] getType] eq "CORE" } {
-          foreach term [$driver getITerms] {
-            if { [$term isInputSignal] && [$term getNet] != "NULL" } {
-              lappend next [$term getNet]
-            }
-          }
+  set seen [dict create]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets entry]
+    lassign $entry net level
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if { [is_register $driver] } {
+        lappend found $driver
+        continue
+      }
+      if { [[$driver getMaster] getType] ne "CORE" } {
+        continue
+      }
+      set next [expr { [string match "BUF*" $master] || [string match "INV*" $master] ? $level : $level + 1 }]
+      if { $next > 3 } {
+        continue
+      }
+      foreach term [$driver getITerms] {
+        if { [$term isInputSignal] && [$term getNet] != "NULL" } {
+          lappend nets [list [$term getNet] $next]
         }
       }
     }
-    set nets [lsort -unique $next]
   }
   return [lsort -unique $found]
 }
 
-# Outputs of the clock tree buffers, with their arrival and place
-set taps {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
-    continue
+# Nets of one clock behind buffers only, so that no tap lies behind a clock gate
+proc buffered_nets { root } {
+  set found [list $root]
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match "BUF*" [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" && [lsearch -exact $found $output] < 0 } {
+        lappend found $output
+        lappend queue $output
+      }
+    }
   }
-  set arrival [clock_arrival "[$inst getName]/Y"]
-  if { $arrival ne "" } {
-    lappend taps [list [$output getNet] $arrival {*}[inst_origin_um $inst]]
-  }
+  return $found
 }
 
-# Hang each SRAM clock pin on the register tree, SRAM_CLOCK_LEAD ahead of its registers
-# Every macro input needs 50 ps of hold, and an early clock gives it without hold
-# buffers. The wire to the macro is priced at 0.1 ps a micrometre.
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc pin_center_um { iterm } {
+  set box [$iterm getBBox]
+  return [list [to_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# Input registers and taps before any macro is hung
+# The lead is held at the fast corner, where hold binds. At the slow corner it is about
+# twice as large, which the macro input paths pay from their setup slack.
 set lead $::env(SRAM_CLOCK_LEAD)
-set chosen [dict create]
+set lead_scene fast
+set buffer_masters [lmap name $::env(SRAM_CLOCK_BUFFERS) { [ord::get_db] findMaster $name }]
+set macros {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
+  set registers [input_registers $inst]
+  if { [register_arrival $registers $lead_scene] eq "" } {
+    utl::error FLW 951 "$inst_name has no input register with a clock arrival."
+  }
+  lappend macros [list $inst $net_name $registers]
+}
+
+set taps_of [dict create]
+foreach net_name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 1 }]] {
+  set taps {}
+  foreach net [buffered_nets [$block findNet $net_name]] {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
+    if { $arrival eq "" } {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [pin_center_um $iterm]
+    }
+    lappend taps [list $net $arrival $points]
+  }
+  dict set taps_of $net_name $taps
+  puts "Clock tree: [llength $taps] buffered taps of $net_name"
+}
+
+# Give each macro a chain of two buffers of its own
+# Hanging the macro pin straight on a tree net slowed that net by the pin's load and a
+# long wire, and missed the target by up to 108 ps. The feed buffer stands at the tap and
+# loads it with one input, and the pin buffer stands at the macro and drives its 25 fF.
+set chains {}
+set index 0
+foreach macro $macros {
+  set inst [lindex $macro 0]
+  set pin [$inst findITerm clk]
+  lassign [pin_center_um $pin] pin_x pin_y
   lassign [inst_box_um $inst] left bottom right top
-  set center_x [expr { ($left + $right) / 2 }]
-  set center_y [expr { ($bottom + $top) / 2 }]
+  set outward [expr { abs($pin_x - $left) < abs($pin_x - $right) ? -2.0 : 1.0 }]
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] "sram_clock_buffer_$index"]
+  $buffer setLocation [to_dbu [expr { $pin_x + $outward }]] [to_dbu [expr { min($pin_y, $top - 0.5) }]]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "sram_clock_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  set feed [odb::dbInst_create $block [lindex $buffer_masters 0] "sram_clock_feed_$index"]
+  $feed setLocation {*}[$buffer getLocation]
+  $feed setPlacementStatus PLACED
+  set wire [odb::dbNet_create $block "sram_clock_wire_$index"]
+  $wire setSigType CLOCK
+  [$feed findITerm Y] connect $wire
+  [$buffer findITerm A] connect $wire
+  lappend chains [list $feed $buffer]
+  incr index
+}
+detailed_placement
 
-  set arrivals {}
-  foreach register [input_registers $inst] {
-    set arrival [clock_arrival "[$register getName]/CLK"]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
+# Move each feed buffer from tap to tap until the lead is met
+# Taps are ranked by arrival, then the best few are timed with the feed buffer beside
+# each. The second pass corrects what the other chains did to the register arrivals, and
+# the third settles it.
+proc nearest_point { points x y } {
+  set best [list 1e30 $x $y]
+  foreach point $points {
+    lassign $point point_x point_y
+    set distance [expr { abs($point_x - $x) + abs($point_y - $y) }]
+    if { $distance < [lindex $best 0] } {
+      set best [list $distance $point_x $point_y]
     }
   }
-  if { [llength $taps] == 0 } {
-    [$inst findITerm clk] connect [$block findNet $net_name]
-    puts "Clock tree: [$inst getName] back on $net_name, the clock has no tree"
-    continue
-  }
-  if { [llength $arrivals] == 0 } {
-    utl::warn FLW 950 "[$inst getName] has no input register with a clock arrival; the mean\
-      of all taps stands in."
-    set arrivals [lmap tap $taps { lindex $tap 1 }]
-  }
-  set registers [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  set target [expr { $registers - $lead }]
+  return $best
+}
 
+proc place_on_tap { macro chain taps_of pass } {
+  upvar lead lead lead_scene lead_scene
+  lassign $macro inst net_name registers
+  lassign $chain feed buffer
+  set register_mean [register_arrival $registers $lead_scene]
+  set target [expr { $register_mean - $lead }]
+  lassign [pin_center_um [$buffer findITerm A]] x y
+  set offset 20.0
   set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
-    set cost [expr { abs($arrival + 0.1 * $distance - $target) + 0.05 * $distance }]
-    if { $cost < $best_cost } {
-      set best_cost $cost
-      set best $tap
+  set best_error 1e30
+  set tried {}
+  for { set try 0 } { $try < 10 } { incr try } {
+    set ranked {}
+    foreach tap [dict get $taps_of $net_name] {
+      lassign $tap net arrival points
+      if { [lsearch -exact $tried $net] >= 0 } {
+        continue
+      }
+      lassign [nearest_point $points $x $y] distance
+      lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.02 * $distance }] $tap]
+    }
+    if { [llength $ranked] == 0 } {
+      break
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] estimate tap
+    lassign $tap net tap_arrival points
+    lassign [nearest_point $points $x $y] distance tap_x tap_y
+    lappend tried $net
+    $feed setLocation [to_dbu $tap_x] [to_dbu $tap_y]
+    [$feed findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival "[$inst getName]/clk" $lead_scene]
+    if { $arrival eq "" } {
+      continue
+    }
+    if { $try == 0 } {
+      set offset [expr { $arrival - $tap_arrival }]
+    }
+    set error [expr { abs($arrival - $target) + 0.02 * $distance }]
+    if { $error < $best_error } {
+      set best_error $error
+      set best [list $net $arrival $distance $tap_x $tap_y]
     }
   }
-  lassign $best net arrival x y
-  [$inst findITerm clk] connect $net
-  dict set chosen $inst_name [list $target $arrival]
-  puts [format "Clock tree: %s on %s, registers at %.1f ps, tap at %.1f ps" \
-    [$inst getName] [$net getName] $registers $arrival]
+  lassign $best net arrival distance tap_x tap_y
+  $feed setLocation [to_dbu $tap_x] [to_dbu $tap_y]
+  [$feed findITerm A] connect $net
+  puts [format "Clock tree: pass %d, %s fed from %s (%.1f um away), registers at %.1f ps,\
+    clock at %.1f ps" $pass [$inst getName] [$net getName] $distance $register_mean $arrival]
+}
+
+foreach pass {1 2 3} {
+  foreach macro $macros chain $chains {
+    place_on_tap $macro $chain $taps_of $pass
+  }
+}
+detailed_placement
+
+# Trim each lead with the pin buffer's size
+# Tap arrivals come in steps of 15 to 25 ps. A weaker pin buffer comes later, within the
+# slew that SRAM_CLOCK_SLEW allows at the macro pin.
+foreach macro $macros chain $chains {
+  lassign $macro inst net_name registers
+  lassign $chain feed buffer
+  set target [expr { [register_arrival $registers $lead_scene] - $lead }]
+  set pin [get_pins "[$inst getName]/clk"]
+  set best ""
+  set best_error 1e30
+  foreach master $buffer_masters {
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set arrival [clock_arrival "[$inst getName]/clk" $lead_scene]
+    if { $arrival eq "" || [get_property $pin slew_max] > $::env(SRAM_CLOCK_SLEW) } {
+      continue
+    }
+    set error [expr { abs($arrival - $target) }]
+    if { $error < $best_error } {
+      set best_error $error
+      set best $master
+    }
+  }
+  $buffer swapMaster $best
+  set_dont_touch [get_cells [list [$feed getName] [$buffer getName]]]
+  puts [format "Clock tree: %s trimmed to %s, %.1f ps from its target" [$buffer getName] \
+    [$best getName] $best_error]
+}
+detailed_placement
+
+# Clock the input port registers early
+# An input may change right at the mean clock arrival (set_input_delay -min 0), so a
+# register behind a port holds only by its clock coming no later than that. In a tree
+# some 300 ps deep at the fast corner, 5% OCV alone then asked for 30 to 100 ps of hold
+# buffers on every input bit. A leaf cluster that holds mostly such registers is moved
+# to a tap PORT_CLOCK_LEAD earlier instead, which the port budgets leave room for.
+proc port_registers { skip } {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set skipped 0
+    foreach pattern $skip {
+      if { [string match $pattern $name] } {
+        set skipped 1
+      }
+    }
+    if { $skipped } {
+      continue
+    }
+    set queue [list [list [$bterm getNet] 0]]
+    set seen [dict create]
+    while { [llength $queue] > 0 } {
+      set queue [lassign $queue entry]
+      lassign $entry net level
+      if { [dict exists $seen $net] } {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_register $inst] } {
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        if { [[$inst getMaster] getType] ne "CORE" } {
+          continue
+        }
+        set next [expr { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] ? $level : $level + 1 }]
+        if { $next > 1 } {
+          continue
+        }
+        foreach term [$inst getITerms] {
+          if { [$term isOutputSignal] && [$term getNet] != "NULL" } {
+            lappend queue [list [$term getNet] $next]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set port_lead [expr { [info exists ::env(PORT_CLOCK_LEAD)] ? $::env(PORT_CLOCK_LEAD) : 0 }]
+if { $port_lead > 0 } {
+  set clusters [dict create]
+  foreach register [port_registers $::env(PORT_CLOCK_SKIP)] {
+    set net [[$register findITerm CLK] getNet]
+    dict incr clusters $net
+  }
+  set moved 0
+  dict for { leaf count } $clusters {
+    set driver [net_driver $leaf]
+    if { $driver == "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if { $count < 0.5 * $sinks } {
+      continue
+    }
+
+    # Find the clock root and the nets of the cluster's own subtree
+    set root [[$driver findITerm A] getNet]
+    for { set depth 0 } { $depth < 64 && [net_driver $root] != "NULL" } { incr depth } {
+      set above [net_driver $root]
+      if { ![string match "BUF*" [[$above getMaster] getName]] } {
+        break
+      }
+      set root [[$above findITerm A] getNet]
+    }
+    set below [buffered_nets $leaf]
+    set current [clock_arrival "[$driver getName]/Y" $lead_scene]
+    set target [expr { $current - $port_lead }]
+    set offset [expr { $current - [clock_arrival "[$driver getName]/A" $lead_scene] }]
+    lassign [pin_center_um [$driver findITerm A]] x y
+
+    set ranked {}
+    foreach net [buffered_nets $root] {
+      if { [lsearch -exact $below $net] >= 0 } {
+        continue
+      }
+      set tap_driver [net_driver $net]
+      if { $tap_driver == "NULL" } {
+        continue
+      }
+      set arrival [clock_arrival "[$tap_driver getName]/Y" $lead_scene]
+      if { $arrival eq "" } {
+        continue
+      }
+      set points [lmap iterm [$net getITerms] { pin_center_um $iterm }]
+      lassign [nearest_point $points $x $y] distance
+      lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.05 * $distance }] $net]
+    }
+    set best [list [[$driver findITerm A] getNet] [expr { abs($current - $target) }]]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+      set net [lindex $candidate 1]
+      [$driver findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
+      if { $arrival ne "" && abs($arrival - $target) < [lindex $best 1] } {
+        set best [list $net [expr { abs($arrival - $target) }]]
+      }
+    }
+    [$driver findITerm A] connect [lindex $best 0]
+    estimate_parasitics -placement
+    set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
+    incr moved
+    puts [format "Clock tree: %s (%d of %d sinks behind ports) from %.1f to %.1f ps" \
+      [$driver getName] $count $sinks $current $arrival]
+  }
+  puts "Clock tree: $moved leaf clusters of port registers moved $port_lead ps earlier"
 }
 
 # Time with the built tree
@@ -122,17 +432,24 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_COPY)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
-  set arrival [clock_arrival "$inst_name/clk"]
-  if { [dict exists $chosen $inst_name] } {
-    puts [format "Clock tree: %s clock at %.1f ps, target %.1f ps" $inst_name $arrival \
-      [lindex [dict get $chosen $inst_name] 0]]
-  }
+foreach macro $macros {
+  lassign $macro inst net_name registers
+  set name [$inst getName]
+  puts [format "Clock tree: %s lead %.1f ps fast, %.1f ps slow" $name \
+    [expr { [register_arrival $registers fast] - [clock_arrival "$name/clk" fast] }] \
+    [expr { [register_arrival $registers slow] - [clock_arrival "$name/clk" slow] }]]
 }
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew, then setup and hold
+# The tree moves the clock gates' enables and the macro inputs in time, and their nets
+# must meet the slew target again before timing repair sizes around them.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators

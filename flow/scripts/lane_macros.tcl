@@ -27,8 +27,10 @@ for { set j 0 } { $j < 3 } { incr j } {
     [list $left MY 0 0] \
     [list $right R0 [expr { $width + $channel }] 0]]
   if { $j == 1 } {
+    # Ring 2 stands a few M4 tracks above ring 1. Abutted, its lowest pin (rd_out[0], 48 nm
+    # above its edge) leaves no legal M4 access beside ring 1's obstruction.
     set width [macro_width_um [lindex $ring 0]]
-    set height [macro_height_um [lindex $ring 0]]
+    set height [expr { [macro_height_um [lindex $ring 0]] + $::env(MACRO_STACK_GAP) }]
     lappend groups [list \
       [list [lindex $ring 0] MY 0 0] \
       [list [lindex $ring 1] R0 [expr { $width + $channel }] 0] \

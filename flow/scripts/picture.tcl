@@ -7,6 +7,8 @@ read_def $::env(PICTURE_DEF)
 
 # Show cells, macros, blockages and pins, without the grid and the wires
 save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

@@ -118,3 +118,9 @@ foreach { stage pattern x_low x_high } [list \
   puts [format "Pass-through stage %s: %d flops fixed in x %.3f to %.3f, y %.3f to %.3f" \
     $stage [llength $flops] $x_low $x_high [to_um $y_low] [to_um $y_high]]
 }
+
+# Keep the bus between the stages on the upper layers
+# The command is the router's own, so its hook stands with the tool binding.
+if { [info exists ::env(BUS_LAYER_HOOK)] } {
+  source $::env(BUS_LAYER_HOOK)
+}

@@ -18,6 +18,7 @@ export UTILIZATION_TARGET = 62
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_macros.tcl
 export MACRO_PIN_CHANNEL = 10.08
 export MACRO_HALO = 1.08
+export MACRO_STACK_GAP = 0.192
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
@@ -35,3 +36,6 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Clock tree and routing
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk

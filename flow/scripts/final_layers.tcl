@@ -1,0 +1,7 @@
+# Upper layer resistance for the final report
+
+# Give M8 and M9 the extraction rules' resistance
+# The platform leaves both at zero, and the drop analysis of the final report then stops
+# on the top's grid (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
