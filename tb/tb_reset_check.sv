@@ -1,0 +1,36 @@
+// Stream ports in core reset
+
+`timescale 1ns/1ps
+
+module tb_reset_check (
+  input  logic       clk,
+  input  int         cycle,
+  input  logic       rst_n,
+  input  logic [3:0] mat_tready,
+  input  logic       rhs_tready,
+  input  logic       sol_tvalid
+);
+
+  int errors = 0;
+  int checked = 0;
+
+  function automatic void check(string when);
+    checked++;
+    if (mat_tready != '0 || rhs_tready || sol_tvalid) begin
+      errors++;
+      $display("ERROR cycle %0d: %s: mat_tready %b rhs_tready %b sol_tvalid %b while rst_n is low",
+               cycle, when, mat_tready, rhs_tready, sol_tvalid);
+    end
+  endfunction
+
+  // Check at once after rst_n falls, then at every edge until it rises
+  always @(negedge rst_n) begin
+    #0.010;
+    if (!rst_n) check("just after reset assertion");
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) check("edge in reset");
+  end
+
+endmodule
