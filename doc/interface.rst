@@ -153,8 +153,8 @@ port                   dir  width  function
 ``ctl_dir``            in   1      0 forward, 1 backward. Stable from
                                    ``ctl_start`` to the end of the pass.
 ``ctl_rows``           in   11     ``N``, 1 to 1024. Stable likewise.
-``sts_idle``           out  1      nothing buffered, in flight or being
-                                   discarded
+``sts_idle``           out  1      no pass open, and nothing buffered, in
+                                   flight or being discarded
 ``sts_done``           out  1      ``tlast`` taken and every row of the pass
                                    accepted on ``xb_wr``
 ``sts_stalled``        out  1      an unfinished row, issue waiting for a read
@@ -169,7 +169,11 @@ port                   dir  width  function
 A lane keeps at most 8 reads outstanding, which its response buffer holds.
 ``mat_tready`` is 0 in reset, before the first ``ctl_start``, and after
 ``tlast`` is taken until the next ``ctl_start``, except while the lane
-discards after ``ctl_abort``.
+discards after ``ctl_abort``. A pass is open from ``ctl_start`` until
+``tlast`` is taken and every row is written, or until ``ctl_abort``. To
+drop the stream of a command aborted before its run, the top sends
+``ctl_start`` and then ``ctl_abort`` in the next cycle. The lane keeps no
+beat of that stream and discards it through its ``tlast``.
 
 Stream beats
 ============
@@ -276,7 +280,7 @@ offset  name            access        reset         fields
 0x24    ``COLUMNS``     RO            0x00000000    ``[31:0]`` columns of the
                                                     last finished run
 0x28    ``ROWS_DONE``   RO            0x00000000    ``[10:0]`` rows of the last
-                                                    finished or aborted run
+                                                    finished or aborted command
 ======  ==============  ============  ============  ==============================
 
 ``CONFIG``
@@ -326,12 +330,14 @@ offset  name            access        reset         fields
    of the four lanes in the run. It saturates at 0xFFFFFFFF.
 
 ``ROWS_DONE``
-   The rows written in the last run, which is ``N`` for a finished run and the
-   rows whose ready bit was set before the abort for an aborted one.
+   The rows written by the last command that finished or was aborted. It is
+   ``N`` for a finished run, the rows whose ready bit was set before the
+   abort for an aborted run, and 0 for a command aborted in its wait or load
+   phase.
 
 Events of the core reach the registers within four ``hclk`` cycles. The
 counters of a run are updated no later than its ``DONE`` bit, or, for an
-aborted run, no later than ``BUSY`` falls. ``BUSY`` falls in the same
+aborted command, no later than ``BUSY`` falls. ``BUSY`` falls in the same
 ``hclk`` cycle in which ``DONE`` is set.
 
 Transfers and error responses
@@ -392,7 +398,10 @@ unload (if ``UNLOAD``)  ``sol_*`` has sent ``tlast``     rows 0 to ``N-1`` on ``
 ======================  ===============================  ===============================
 
 Outside its load and an abort's drain, ``rhs_tready`` is 0, and outside an
-unload ``sol_tvalid`` is 0.
+unload ``sol_tvalid`` is 0. Each ``matL_tready`` is 0 until the run begins,
+and from the cycle after the stream's ``tlast`` is taken at the pin until the
+next run begins, except while an abort drains the stream. The block
+therefore never takes a beat of a command ahead of its run.
 
 ``BUSY`` is 1 from the ``START`` write through the end of the run, and
 ``DONE`` is raised when the run ends. ``UNLOADING`` is 1 during the unload,
@@ -406,13 +415,16 @@ Abort
 
 ``ABORT`` acts on the command that is pending, loading or running. Each lane
 drops its work and takes and drops its matrix beats through ``tlast`` unless
-it had already taken it. If the command chose ``LOAD`` and its load has not
-taken ``tlast``, ``rhs_*`` beats are taken and dropped through ``tlast``, at
-once, even while an earlier command is still unloading. Parked reads are
-dropped, and writes already accepted by the crossbar complete. ``BUSY`` falls
-when every lane and bank is idle and these streams are drained. No interrupt
-is raised, ``ROWS_DONE`` is updated, and ``CYCLES`` and ``COLUMNS`` keep the
-last finished run. An unload that has started always completes.
+it had already taken it. A command aborted before its run has given no beat
+to the lanes, so each lane takes and drops its whole stream, starting once
+the lane has taken the ``tlast`` of the previous command's stream. If the
+command chose ``LOAD`` and its load has not taken ``tlast``, ``rhs_*`` beats
+are taken and dropped through ``tlast``, at once, even while an earlier
+command is still unloading. Parked reads are dropped, and writes already
+accepted by the crossbar complete. ``BUSY`` falls when every lane and bank is
+idle and these streams are drained. No interrupt is raised, ``ROWS_DONE`` is
+updated, and ``CYCLES`` and ``COLUMNS`` keep the last finished run. An unload
+that has started always completes.
 
 Where requests meet
 ===================
@@ -483,7 +495,9 @@ an unload and a run                           the unload starts after its
                                               run has ended. The next
                                               command's load and run wait for
                                               its ``tlast``.
-matrix beats offered before the run           held until the run begins
+matrix beats offered before the run           held until the run begins,
+                                              or dropped through ``tlast`` if
+                                              the command is aborted first
 two load beats for one row                    the later beat wins
 ============================================  ===============================
 
@@ -528,11 +542,13 @@ phase of the command                          outcome of ``ABORT``
 ============================================  ===============================
 wait, behind an earlier command's unload      the command is dropped, its
                                               streams are drained, and the
-                                              earlier unload goes on
+                                              earlier unload goes on.
+                                              ``ROWS_DONE`` reads 0.
 load                                          the load stops taking rows.
                                               Words already loaded stay
                                               written. ``rhs_*`` and the
                                               lanes' streams are drained.
+                                              ``ROWS_DONE`` reads 0.
 run                                           the lanes drop their work and
                                               drain their streams.
                                               ``ROWS_DONE`` holds the rows

@@ -78,7 +78,10 @@ Top units
 unit               function
 =================  ==========================================================
 stream slices      One registered AXI4-Stream slice for each of ``mat0_*`` to
-                   ``mat3_*``, ``rhs_*`` and ``sol_*``.
+                   ``mat3_*``, ``rhs_*`` and ``sol_*``. A matrix slice
+                   takes beats only while its lane's stream is open, from
+                   the start of the run, or of an abort's drain, until it
+                   takes ``tlast``.
 dispatcher         The 1,024-bit ready scoreboard of the pass. Parks each
                    lane's reads of ``x(c)`` until ``ready(c)``, counts written
                    rows, runs the load and the unload, and detects deadlock.
@@ -573,7 +576,11 @@ never reported. When the count reaches 1,024, ``ERROR.DEADLOCK`` sets and the
 ``ABORT`` recovers from a deadlock, or from any pass that you want to stop.
 The lanes drop their work, the dispatcher drops the parked reads, and the
 streams of the command are drained through ``tlast``, so that no beat of the
-aborted pass is taken as a row of the next one. The store is then left with a
+aborted pass is taken as a row of the next one. A command aborted in its wait
+or load phase has not opened the lanes' streams. Once every lane has taken
+the ``tlast`` of the previous command, the dispatcher starts a pass in the
+lanes and aborts it in the next cycle, and each lane then drains the
+command's stream like that of an aborted run. The store is then left with a
 mix of old and new words, which you must treat as undefined, and you load it
 again. The drain rules and the outcome of an abort in each phase are given in
 *Interface*, sections "Abort" and "Where requests meet".

@@ -77,8 +77,28 @@ module lane_broadcast
     .gclk        (sum_clk)
   );
 
+  // Decode element numbers 6 and 7 as element 5 to keep every read inside the word
+  logic [ELEMENT_BITS-1:0] head_next;
+  logic [ELEMENT_BITS-1:0] sum_element;
+  logic [ELEMENT_BITS-1:0] sum_q_element;
+
+  always_comb begin
+    head_next = response_data[ELEMENT_BITS*(ROWS-1) +: ELEMENT_BITS];
+    sum_element = sum_data[ELEMENT_BITS*(ROWS-1) +: ELEMENT_BITS];
+    sum_q_element = sum_q[ELEMENT_BITS*(ROWS-1) +: ELEMENT_BITS];
+    for (int element = 0; element < ROWS - 1; element++) begin
+      if (head_element == 3'(element)) begin
+        head_next = response_data[ELEMENT_BITS*element +: ELEMENT_BITS];
+      end
+      if (stage_element == 3'(element)) begin
+        sum_element = sum_data[ELEMENT_BITS*element +: ELEMENT_BITS];
+        sum_q_element = sum_q[ELEMENT_BITS*element +: ELEMENT_BITS];
+      end
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    head_q <= response_data[ELEMENT_BITS*head_element +: ELEMENT_BITS];
+    head_q <= head_next;
   end
 
   always_ff @(posedge pipe_clk) begin
@@ -92,8 +112,8 @@ module lane_broadcast
   always_comb begin
     case (stage_mode)
       FROM_PIPE: stage_next = pipe_q;
-      FROM_SUM: stage_next = sum_data[ELEMENT_BITS*stage_element +: ELEMENT_BITS];
-      FROM_SUM_REGISTER: stage_next = sum_q[ELEMENT_BITS*stage_element +: ELEMENT_BITS];
+      FROM_SUM: stage_next = sum_element;
+      FROM_SUM_REGISTER: stage_next = sum_q_element;
       default: stage_next = pipe_q;
     endcase
   end

@@ -72,16 +72,17 @@ module lane_fetch
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       request_valid <= 1'b0;
+    end else if (port_free) begin
+      request_valid <= spare_valid | load;
+    end
+  end
+
+  // Fill the spare when the port is busy, and empty it when the port frees
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
       spare_valid <= 1'b0;
     end else begin
-      if (port_free) begin
-        request_valid <= spare_valid | load;
-      end
-      if (spare_load) begin
-        spare_valid <= 1'b1;
-      end else if (port_free) begin
-        spare_valid <= 1'b0;
-      end
+      spare_valid <= spare_load | (spare_valid & ~port_free);
     end
   end
 
@@ -209,8 +210,20 @@ module lane_fetch
     .gclk        (head_clk)
   );
 
+  // Decode entry number 7 as the last entry to keep the read inside the store
+  logic [WORD_BITS-1:0] store_head;
+
+  always_comb begin
+    store_head = store_data[STORE_DEPTH-1];
+    for (int entry = 0; entry < STORE_DEPTH - 1; entry++) begin
+      if (store_read == 3'(entry)) begin
+        store_head = store_data[entry];
+      end
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    response_data <= (store_count != 3'd0) ? store_data[store_read] : response_in_data;
+    response_data <= (store_count != 3'd0) ? store_head : response_in_data;
   end
 
   assign fetch_idle = ~request_valid & ~spare_valid & ~response_valid & (store_count == 3'd0);

@@ -121,32 +121,40 @@ module lane_sequencer
   logic        done_q;
   logic [10:0] rows_written;
 
+  // Step the pass state, a start winning over an abort. The next state starts
+  // from the held value, because an if chain of exclusive branches with no
+  // default reads as an x in synthesis.
+  logic [1:0] master_next;
+
+  always_comb begin
+    master_next = master;
+    if (master == MASTER_RUN && stream_ended) begin
+      master_next = MASTER_DRAIN;
+    end
+    if (master == MASTER_DRAIN && finished) begin
+      master_next = MASTER_IDLE;
+    end
+    if (pass_abort) begin
+      master_next = MASTER_IDLE;
+    end
+    if (pass_start) begin
+      master_next = MASTER_RUN;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       master <= MASTER_IDLE;
-      done_q <= 1'b0;
-    end else if (pass_start) begin
-      master <= MASTER_RUN;
-      done_q <= 1'b0;
-    end else if (pass_abort) begin
-      master <= MASTER_IDLE;
-      done_q <= 1'b0;
     end else begin
-      case (master)
-        MASTER_RUN: begin
-          if (stream_ended) begin
-            master <= MASTER_DRAIN;
-          end
-        end
-        MASTER_DRAIN: begin
-          if (finished) begin
-            master <= MASTER_IDLE;
-            done_q <= 1'b1;
-          end
-        end
-        default: begin
-        end
-      endcase
+      master <= master_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      done_q <= 1'b0;
+    end else if (master == MASTER_DRAIN && finished) begin
+      done_q <= 1'b1;
     end
   end
 
@@ -364,16 +372,31 @@ module lane_sequencer
     end
   end
 
+  // Count the gap between reduces down to zero
+  logic [GAP_BITS-1:0] reduce_wait_next;
+
+  always_comb begin
+    reduce_wait_next = reduce_wait;
+    if (reduce_wait != '0) begin
+      reduce_wait_next = reduce_wait - GAP_BITS'(1);
+    end
+    if (do_first || do_final) begin
+      reduce_wait_next = GAP_BITS'(REDUCE_GAP);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       reduce_wait <= '0;
+    end else begin
+      reduce_wait <= reduce_wait_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
       writes_pending <= 2'd0;
     end else begin
-      if (do_first || do_final) begin
-        reduce_wait <= GAP_BITS'(REDUCE_GAP);
-      end else if (reduce_wait != '0) begin
-        reduce_wait <= reduce_wait - GAP_BITS'(1);
-      end
       writes_pending <= writes_pending + {1'b0, do_final} - {1'b0, write_accepted & (writes_pending != 2'd0)};
     end
   end
@@ -505,7 +528,9 @@ module lane_sequencer
   logic idle;
 
   assign stalled = running & ((init_ready & ~response_valid) | (column_ready & ~response_valid)) & ~in_flight;
-  assign idle = ~discarding & ingress_idle & queue_idle & ~cur_started & ~in_flight & fetch_idle & ring_idle;
+  // A lane whose pass is still open is not idle, so that the next pass never
+  // starts ahead of this pass's tlast
+  assign idle = ~running & ~discarding & ingress_idle & queue_idle & ~cur_started & ~in_flight & fetch_idle & ring_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -58,6 +58,9 @@ module ahb_registers (
   logic        read_only;
 
   logic        read_error;
+  logic        read_wait;
+  logic        read_bad;
+  logic        read_wait_next;
   logic        write_wait;
   logic        write_wait_reset;
   logic        write_error;
@@ -103,7 +106,7 @@ module ahb_registers (
                    | (index == INDEX_COLUMNS)
                    | (index == INDEX_ROWS_DONE);
 
-  // Writes wait one cycle for their data; a write caught while the
+  // Every transfer waits one cycle, a write for its data; a write caught while the
   // synchronized reset is still releasing waits one cycle more
   assign decide = (write_wait & host_rst_n) | write_wait_reset;
   assign busy = pending_start | pending_abort | command_busy | core_busy;
@@ -111,29 +114,33 @@ module ahb_registers (
                 | (((write_index == INDEX_CONFIG) | (write_index == INDEX_ROWS)) & busy)
                 | ((write_index == INDEX_COMMAND) & core_reset)
                 | ((write_index == INDEX_COMMAND) & ahb_wdata[0] & busy)
+                | ((write_index == INDEX_COMMAND) & ahb_wdata[0] & ahb_wdata[1])
                 | ((write_index == INDEX_ROWS) & ((ahb_wdata == 32'd0) | (ahb_wdata > 32'(trsv_pkg::ROW_COUNT))));
   assign accept = decide & ~refuse;
 
   // Response sequence, kept free of reset so that it runs from the first
   // edge after hresetn rises; it clears itself within three edges
-  assign read_error_next = capture & ~ahb_write & ~access_ok;
+  assign read_wait_next = capture & ~ahb_write;
+  assign read_error_next = read_wait & read_bad;
   assign write_wait_next = capture & ahb_write;
   assign write_wait_reset_next = write_wait & ~host_rst_n;
   assign write_error_next = decide & refuse;
   assign error_second_next = read_error | write_error;
 
   always_ff @(posedge hclk) begin
+    read_wait <= read_wait_next;
     read_error <= read_error_next;
     write_wait <= write_wait_next;
     write_wait_reset <= write_wait_reset_next;
     write_error <= write_error_next;
-    ahb_readyout <= ~(read_error_next | write_wait_next | write_wait_reset_next | write_error_next);
+    ahb_readyout <= ~(read_wait_next | read_error_next | write_wait_next | write_wait_reset_next | write_error_next);
     ahb_resp <= read_error_next | write_error_next | error_second_next;
   end
 
   always_ff @(posedge hclk) begin
     if (capture) begin
       write_index <= index;
+      read_bad <= ~access_ok;
       write_bad <= ~access_ok | read_only;
     end
   end
@@ -193,8 +200,9 @@ module ahb_registers (
       pending_start <= 1'b0;
       pending_abort <= 1'b0;
     end else if (accept && write_index == INDEX_COMMAND) begin
+      // Drop an ABORT that finds no command to end
       pending_start <= ahb_wdata[0];
-      pending_abort <= ahb_wdata[1];
+      pending_abort <= ahb_wdata[1] & busy;
     end
   end
 
@@ -217,16 +225,19 @@ module ahb_registers (
     end
   end
 
-  // Take the run figures when their event arrives
+  // Take the run figures when their event arrives; an aborted command
+  // leaves the counters of the last finished run
   always_ff @(posedge hclk) begin
     if (!host_rst_n) begin
       cycles <= '0;
       columns <= '0;
       rows_done <= '0;
     end else if (snapshot_event) begin
-      cycles <= snapshot_cycles;
-      columns <= snapshot_columns;
       rows_done <= snapshot_rows;
+      if (snapshot_finished) begin
+        cycles <= snapshot_cycles;
+        columns <= snapshot_columns;
+      end
     end
   end
 

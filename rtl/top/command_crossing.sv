@@ -71,11 +71,8 @@ module command_crossing #(
     end else begin
       request_last <= request_seen;
       command_valid <= request_seen & ~request_last;
-      if (request_seen & ~request_last) begin
-        acknowledge <= 1'b1;
-      end else if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
+      // Acknowledge at the rising edge and hold until the request falls
+      acknowledge <= request_seen & (acknowledge | ~request_last);
     end
   end
 

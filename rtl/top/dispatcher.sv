@@ -63,6 +63,7 @@ module dispatcher (
     STATE_WAIT,
     STATE_LOAD,
     STATE_RUN,
+    STATE_CLOSE,
     STATE_DRAIN
   } state_t;
 
@@ -70,7 +71,7 @@ module dispatcher (
   localparam int DEADLOCK_CYCLES = 1024;
   // Cycles for a start or an abort to reach the lanes and come back in their status
   localparam int DRAIN_CYCLES = 8;
-  localparam int SETTLE_CYCLES = 4;
+  localparam int SETTLE_CYCLES = 5;
 
   state_t      state;
   logic        command_start_bit;
@@ -84,9 +85,9 @@ module dispatcher (
   logic        abort_now;
   logic        start_now;
   logic        quiet;
+  logic        lanes_idle;
+  logic        close_now;
   logic [10:0] rows_written;
-  logic [31:0] cycle_count;
-  logic [31:0] column_count;
   logic [10:0] deadlock_count;
   logic        deadlock_seen;
   logic        stream_seen;
@@ -95,7 +96,9 @@ module dispatcher (
   logic        settled;
   logic [3:0]  lane_waiting;
   logic        all_waiting;
+  logic        all_waiting_q;
   logic [2:0]  new_rows;
+  logic [2:0]  issued_q;
   logic [2:0]  issued;
 
   // Unpack the command: START, ABORT, UNLOAD, LOAD, DIR, N
@@ -109,8 +112,10 @@ module dispatcher (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet <= 1'b0;
+      lanes_idle <= 1'b0;
     end else begin
       quiet <= (&sts_idle) & crossbar_idle & ~loading & ~discarding;
+      lanes_idle <= &sts_idle;
     end
   end
 
@@ -122,6 +127,12 @@ module dispatcher (
                    & (((state == STATE_WAIT) & quiet & ~unload_active & ~load_chosen)
                     | ((state == STATE_LOAD) & load_done));
   assign finish_run = (state == STATE_RUN) & ~abort_now & (rows_written == ctl_rows);
+
+  // An abort before the run cannot drop matrix beats that the lanes never
+  // opened for. Wait until every lane has taken its last stream's tlast, then
+  // open a pass and abort it at once, so that each lane discards this
+  // command's stream through its tlast.
+  assign close_now = (state == STATE_CLOSE) & lanes_idle;
 
   // Step through the command phases; a START is only sent while the core is not busy
   always_ff @(posedge clk) begin
@@ -169,9 +180,11 @@ module dispatcher (
           state <= STATE_IDLE;
         end
       endcase
-      if (abort_now) begin
+      if ((abort_now && state == STATE_RUN) || close_now) begin
         state <= STATE_DRAIN;
         drain_count <= 3'(DRAIN_CYCLES - 1);
+      end else if (abort_now) begin
+        state <= STATE_CLOSE;
       end
     end
   end
@@ -205,10 +218,14 @@ module dispatcher (
       unload_start <= 1'b0;
       lane_enable <= 1'b0;
     end else begin
-      ctl_start <= enter_run;
-      ctl_abort <= abort_now & (state == STATE_RUN);
+      ctl_start <= enter_run | close_now;
+      // The discard pass is the only start that finds the state in drain
+      ctl_abort <= (abort_now & (state == STATE_RUN)) | (ctl_start & (state == STATE_DRAIN));
       load_start <= (state == STATE_WAIT) & quiet & ~unload_active & load_chosen & ~abort_now;
-      load_abort <= abort_now & (state == STATE_LOAD);
+      // Drop the right-hand side through tlast unless the load has taken it
+      load_abort <= abort_now & (((state == STATE_LOAD) & ~load_done)
+                               | ((state == STATE_WAIT) & load_chosen)
+                               | (start_now & command[12]));
       unload_start <= finish_run & unload_chosen;
       lane_enable <= enter_run | ((state == STATE_RUN) & ~finish_run & ~abort_now);
     end
@@ -233,7 +250,7 @@ module dispatcher (
     .ready         (row_ready)
   );
 
-  // Count rows written and columns issued
+  // Add up rows written and columns issued
   always_comb begin
     new_rows = '0;
     issued = '0;
@@ -243,37 +260,102 @@ module dispatcher (
     end
   end
 
-  // Start the cycle count at minus one, because the row count trails the
-  // last ready bit by one edge
+  // Register the issue count before the column count, because the lane
+  // status bits cross the die
   always_ff @(posedge clk) begin
-    if (!rst_n || enter_run) begin
-      rows_written <= '0;
-      cycle_count <= '1;
-      column_count <= '0;
-    end else if (state == STATE_RUN) begin
-      rows_written <= rows_written + 11'(new_rows);
-      cycle_count <= cycle_count + 32'd1;
-      column_count <= column_count + 32'(issued);
+    if (!rst_n) begin
+      issued_q <= '0;
+    end else begin
+      issued_q <= issued;
     end
   end
 
-  // Signal the end of run
+  // Count the rows written in the run
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter_run) begin
+      rows_written <= '0;
+    end else if (state == STATE_RUN) begin
+      rows_written <= rows_written + 11'(new_rows);
+    end
+  end
+
+  // Count cycles in two halves, with the carry into the upper half taken from
+  // a flag set one cycle ahead. The first cycle of the run, with ctl_start,
+  // is not counted, because the row count trails the last ready bit by one
+  // edge.
+  logic        cycle_step;
+  logic [15:0] cycle_low;
+  logic [15:0] cycle_high;
+  logic        cycle_low_full;
+  logic        cycles_saturated;
+
+  assign cycle_step = (state == STATE_RUN) & ~ctl_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter_run) begin
+      cycle_low <= '0;
+      cycle_high <= '0;
+      cycle_low_full <= 1'b0;
+      cycles_saturated <= 1'b0;
+    end else if (cycle_step) begin
+      cycle_low <= cycle_low + 16'd1;
+      cycle_low_full <= cycle_low == 16'hFFFE;
+      if (cycle_low_full) begin
+        cycle_high <= cycle_high + 16'd1;
+        cycles_saturated <= cycles_saturated | (cycle_high == 16'hFFFF);
+      end
+    end
+  end
+
+  // Count columns in two halves as well. The carry into the upper half lands
+  // one cycle late, which the run's end never sees, because a row's last
+  // column issues long before its ready bit.
+  logic [15:0] column_low;
+  logic [15:0] column_high;
+  logic        column_carry;
+  logic        columns_saturated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter_run) begin
+      column_low <= '0;
+      column_high <= '0;
+      column_carry <= 1'b0;
+      columns_saturated <= 1'b0;
+    end else if (state == STATE_RUN) begin
+      {column_carry, column_low} <= {1'b0, column_low} + 17'(issued_q);
+      if (column_carry) begin
+        column_high <= column_high + 16'd1;
+        columns_saturated <= columns_saturated | (column_high == 16'hFFFF);
+      end
+    end
+  end
+
+  // Check that the last carry has landed when the run ends
+  always_ff @(posedge clk) begin
+    if (rst_n && finish_run) begin
+      assert (!column_carry);
+    end
+  end
+
+  // Signal the end of run, also for a command aborted before its run
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_end <= 1'b0;
       run_finished <= 1'b0;
     end else begin
-      run_end <= finish_run | (abort_now & (state == STATE_RUN));
+      run_end <= finish_run | abort_now;
       run_finished <= finish_run;
     end
   end
 
-  // Snapshot the run figures
+  // Snapshot the run figures; a command aborted before its run wrote no row
   always_ff @(posedge clk) begin
+    if (finish_run) begin
+      run_cycles <= {cycle_high, cycle_low} | {32{cycles_saturated}};
+      run_columns <= {column_high, column_low} | {32{columns_saturated}};
+    end
     if (finish_run || abort_now) begin
-      run_cycles <= cycle_count;
-      run_columns <= column_count;
-      run_rows <= rows_written;
+      run_rows <= (state == STATE_RUN) ? rows_written : '0;
     end
   end
 
@@ -294,6 +376,15 @@ module dispatcher (
   assign lane_waiting = sts_stalled & head_parked;
   assign all_waiting = (&(lane_waiting | sts_done)) & (|lane_waiting) & ~write_pending;
 
+  // Register the condition before the count, because the lane status crosses the die
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_waiting_q <= 1'b0;
+    end else begin
+      all_waiting_q <= all_waiting;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deadlock_count <= '0;
@@ -304,7 +395,7 @@ module dispatcher (
     end else begin
       deadlock <= 1'b0;
       stream_error <= 1'b0;
-      if ((state == STATE_RUN) && settled && all_waiting && !deadlock_seen) begin
+      if ((state == STATE_RUN) && settled && all_waiting_q && !deadlock_seen) begin
         deadlock_count <= deadlock_count + 11'd1;
         if (deadlock_count == 11'(DEADLOCK_CYCLES - 1)) begin
           deadlock <= 1'b1;

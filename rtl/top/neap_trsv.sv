@@ -80,6 +80,8 @@ module neap_trsv (
   logic [3:0]        port_mat_tvalid;
   logic [3:0]        port_mat_tlast;
   logic [3:0]        slice_mat_tready;
+  logic [3:0]        mat_open;
+  logic [3:0]        mat_open_next;
   logic [3:0][MAT_BITS-1:0] lane_mat_tdata;
   logic [3:0]        lane_mat_tvalid;
   logic [3:0]        lane_mat_tlast;
@@ -213,6 +215,20 @@ module neap_trsv (
   assign mat2_tready = slice_mat_tready[2] & port_enable;
   assign mat3_tready = slice_mat_tready[3] & port_enable;
 
+  // Open each stream with ctl_start, which also opens the discard of a
+  // command aborted before its run, and close it as the slice takes its tlast
+  // at the pin. tready then falls in the next cycle, so a slice never takes
+  // beats of the next command ahead of its start.
+  assign mat_open_next = ({4{ctl_start}} | mat_open) & ~(port_mat_tvalid & slice_mat_tready & port_mat_tlast);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mat_open <= '0;
+    end else begin
+      mat_open <= mat_open_next;
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_mat_slice
     stream_slice #(
       .WIDTH         (MAT_BITS),
@@ -221,7 +237,7 @@ module neap_trsv (
       .clk      (clk),
       .rst_n    (core_rst_n),
       .scan_en  (scan_en),
-      .enable   (1'b1),
+      .enable   (mat_open_next[lane]),
       .s_tdata  (port_mat_tdata[lane][MAT_BITS-1:0]),
       .s_tvalid (port_mat_tvalid[lane]),
       .s_tlast  (port_mat_tlast[lane]),

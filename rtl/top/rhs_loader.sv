@@ -36,7 +36,8 @@ module rhs_loader (
   assign write_data = beat_data[191:0];
   assign done = loading & last_consumed;
 
-  // An abort turns an unfinished load into a discard through tlast
+  // An abort turns an unfinished load into a discard through tlast, and
+  // starts one for a load that never began
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
@@ -46,15 +47,10 @@ module rhs_loader (
         if (last_consumed || abort_load) begin
           loading <= 1'b0;
         end
-        if (abort_load && !last_consumed) begin
-          discarding <= 1'b1;
-        end
       end else if (start_load) begin
         loading <= 1'b1;
       end
-      if (discarding && last_consumed) begin
-        discarding <= 1'b0;
-      end
+      discarding <= (discarding | abort_load) & ~last_consumed;
     end
   end
 
