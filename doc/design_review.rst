@@ -76,7 +76,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - A run starts only after its load has taken ``tlast`` and the previous
        unload has sent ``tlast``. Load and unload are options of each
        command.
-     - stream_boundaries
+     - pass_boundary
    * - R7
      - With synchronous-reset port registers, ``mat0_tready`` stays 1 until
        the edge after ``rst_n`` falls, so the upstream completes a transfer
@@ -84,7 +84,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - medium
      - Every stream ``tready`` and ``sol_tvalid`` is forced low by the
        asynchronously asserted core reset.
-     - reset_core
+     - core_reset
    * - R8
      - The IR-drop limit was given in full to each level. 2.8% at the top
        plus 2.8% in the lane puts 5.6% on lane cells against 3%.
@@ -183,7 +183,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - high
      - ``rhs_tready`` is held low until the previous unload has sent
        ``tlast``.
-     - stream_boundaries
+     - pass_boundary
    * - R20
      - Freezing a stalled FMA pipeline deadlocks two lanes that each wait on
        a row that the other has finishing in its frozen pipeline. It also
@@ -207,7 +207,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - A ``CORE_RESET`` status bit, ERROR for every ``COMMAND`` write while
        the core is in reset, and a four-phase crossing reinitialized by either
        reset, whose core-side edge detector resets to 1.
-     - reset_core, reset_ahb, ahb_errors
+     - core_reset, ahb
    * - R23
      - A matrix stream that arrives late was reported as a deadlock.
      - medium
