@@ -189,3 +189,23 @@ um2, macros and lane blocks included.
      - 0
      - 113,801
      - ``route-top-1.rst``
+   * - CI on commit ``db504e5``, RTL after the abort and AHB fixes
+     - ``trsv_lane``
+     - detailed route
+     - +10
+     - not reported
+     - +8
+     - not reported
+     - 0
+     - not reported
+     - CI's own timing of ``route.odb``
+   * - CI on commit ``db504e5``, RTL after the abort and AHB fixes
+     - ``neap_trsv``
+     - detailed route
+     - -269
+     - not reported
+     - +3
+     - not reported
+     - 0
+     - not reported
+     - CI's own timing of ``route.odb``
