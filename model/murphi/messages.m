@@ -730,7 +730,7 @@ ruleset r: row_t do
   end;
 end;
 
--- deadlock detector: the contract's condition once no response is on its way
+-- deadlock detector: the specification's condition once no response is on its way
 
 -- The condition also holds for a few cycles while a stalled lane's responses are in the
 -- crossbar. The count of 1,024 rides that out; with no cycles here, the rule waits instead.
