@@ -10,7 +10,9 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 -max_skew
 
 # Hooks of the top that use the router's own commands
 PNR_TOP_HOOKS := tools/laypnr/bus_layers.tcl
-PNR_TOP_VARS = BUS_LAYER_HOOK=$(abspath tools/laypnr/bus_layers.tcl)
+PNR_TOP_VARS = BUS_LAYER_HOOK=$(abspath tools/laypnr/bus_layers.tcl) \
+  ROUTED_REPAIR_HOOK=$(abspath tools/laypnr/routed_repair.tcl)
+PNR_ROUTE_HOOKS := tools/laypnr/routed_repair.tcl
 
 # One stage of the flow, as make targets of $(FLOW_HOME)/Makefile
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
