@@ -10,8 +10,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 # That repair buffers every net over a block for sharper edges, which no limit asks
 # for. At the top it put 23,618 buffers on 21,479 nets, and the spine's overflow grew
 # by a quarter.
+# Setup alone is repaired there instead, with a margin for detailed routing.
 ifeq ($(DESIGN_NAME),neap_trsv)
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_SETUP_MARGIN = 10
+endif
+
+# Repair on the extracted routes of the top, in the router's own hook
+ifeq ($(DESIGN_NAME),neap_trsv)
+ifneq ($(ROUTED_REPAIR_HOOK),)
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 5
+endif
 endif
 
 # Final report, timed on the extracted parasitics at each corner
