@@ -30,7 +30,6 @@ module stream_output_slice #(
   logic             load_out;
   logic             load_skid;
   logic             skid_next;
-  logic             out_clk;
   logic             skid_clk;
 
   assign s_tready = ready_q;
@@ -74,21 +73,20 @@ module stream_output_slice #(
     end
   end
 
-  // Gate the data registers
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (load_out),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= ready_q ? s_tdata : skid_data;
+  // Hold the output data by a multiplexer, not a clock gate
+  // load_out depends on m_tready, which arrives from the port too late for the early
+  // clock of a gate.
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      out_data <= ready_q ? s_tdata : skid_data;
+    end
   end
 
+  // Load the skid register whenever it is free
+  // It is free exactly while ready_q is high, so the gate enable is registered.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (load_skid),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gclk        (skid_clk)
   );

@@ -22,7 +22,6 @@ module two_entry_queue #(
   logic             ready_q;
   logic             take;
   logic             give;
-  logic [1:0]       load;
   logic [1:0]       valid_next;
 
   assign in_ready = ready_q;
@@ -33,8 +32,6 @@ module two_entry_queue #(
 
   // Track entry occupancy
   always_comb begin
-    load = '0;
-    load[write_pointer] = take;
     valid_next = entry_valid;
     if (give) begin
       valid_next[read_pointer] = 1'b0;
@@ -63,14 +60,20 @@ module two_entry_queue #(
     end
   end
 
-  // Load entry data only from the input side, through a clock gate each
+  // Load entry data through a clock gate each
+  // The free entry takes the input on every cycle that the queue is ready, whether or
+  // not a beat is offered, so the gate enable is registered and no input port reaches
+  // the early clock of the gate. Only take marks the entry valid.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data_q;
+    logic             open_entry;
+
+    assign open_entry = ready_q & (write_pointer == i);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[i]),
+      .enable      (open_entry),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
