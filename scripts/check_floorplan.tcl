@@ -295,13 +295,19 @@ proc pin_side { pin core } {
 if { $level eq "trsv_lane" } {
   set rules [list "*" top [expr { $core_right - [setting PORT_SPAN] }] $core_right]
 } else {
-  set rules [list \
+  # Scan bits of the south lanes on the south edge, of the north lanes on the north edge
+  set rules {}
+  for { set bit 0 } { $bit < 32 } { incr bit } {
+    lappend rules [list "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"] \
+      [expr { $bit < 16 ? "bottom" : "top" }] $core_left $core_right
+  }
+  lappend rules \
     {mat* rhs_* sol_* clk rst_n} bottom $core_left $core_right \
     {hclk hresetn ahb_* irq scan_* test_mode} top $core_left $core_right \
     {mrb_in_*} right [expr { $center_y - [setting MRB_PIN_SPAN] / 2.0 - 0.5 }] \
       [expr { $center_y + [setting MRB_PIN_SPAN] / 2.0 + 0.5 }] \
     {mrb_out_*} left [expr { $center_y - [setting MRB_PIN_SPAN] / 2.0 - 0.5 }] \
-      [expr { $center_y + [setting MRB_PIN_SPAN] / 2.0 + 0.5 }]]
+      [expr { $center_y + [setting MRB_PIN_SPAN] / 2.0 + 0.5 }]
 }
 set wrong_side {}
 set unplaced_pins 0

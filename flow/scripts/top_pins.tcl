@@ -40,8 +40,34 @@ foreach { patterns from to } $south_groups {
   puts "Pins: [llength $names] ports of $patterns on the south edge"
 }
 
-# Bus interface, interrupt and test ports on the north edge
-set north [ports_like $block {hclk hresetn ahb_* irq scan_* test_mode}]
+# Scan bits of each lane on the edge beyond that lane, under its scan pins
+# Scan ports are timed at half a period in functional mode. From the north edge the
+# wire to a south lane crossed a north lane and the spine (about 196 um) and missed.
+# The south lanes' bits use the gaps between the stream stretches.
+set lane_scan_groups [list \
+  0 bottom -85 -80 \
+  1 bottom 80 85 \
+  2 top -85 -80 \
+  3 top 80 85]
+foreach { lane edge from to } $lane_scan_groups {
+  set patterns {}
+  for { set bit [expr { 8 * $lane }] } { $bit < 8 * $lane + 8 } { incr bit } {
+    lappend patterns "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+  }
+  set names [ports_like $block $patterns]
+  set_io_pin_constraint -pin_names $names \
+    -region $edge:[expr { $center_x + $from }]-[expr { $center_x + $to }]
+  puts "Pins: [llength $names] scan ports of lane $lane on the $edge edge"
+}
+
+# Bus interface, interrupt and the top's own test ports on the north edge
+set north {}
+foreach name [ports_like $block {hclk hresetn ahb_* irq scan_* test_mode}] {
+  if { [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && $bit < 32 } {
+    continue
+  }
+  lappend north $name
+}
 set_io_pin_constraint -pin_names $north \
   -region top:[expr { $center_x - 60 }]-[expr { $center_x + 60 }]
 puts "Pins: [llength $north] ports on the north edge"
