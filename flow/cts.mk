@@ -12,6 +12,11 @@ export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_7
   BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 export SRAM_CLOCK_SLEW = 45
 
+# Split the long feed wires to the top's store macros with a third buffer
+ifeq ($(DESIGN_NAME),neap_trsv)
+export SRAM_CLOCK_MIDDLE = 1
+endif
+
 # Input port registers of the top, clocked early in place of hold buffers
 ifeq ($(DESIGN_NAME),neap_trsv)
 export PORT_CLOCK_LEAD = 40

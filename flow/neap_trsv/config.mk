@@ -48,6 +48,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # Port paths end on registers in the spine, behind M7 wires over the lanes.
 export DONT_BUFFER_PORTS = 1
+export OUTPUT_PORT_BUFFER = BUFx6f_ASAP7_75t_R
+export OUTPUT_PORT_REACH = 40
 export PLACE_DENSITY = 0.55
 
 # Clock tree and routing

@@ -184,8 +184,23 @@ foreach macro $macros {
   set wire [odb::dbNet_create $block "sram_clock_wire_$index"]
   $wire setSigType CLOCK
   [$feed findITerm Y] connect $wire
+  set chain [list $feed $buffer]
+
+  # Split the feed wire with a middle buffer where taps lie far from the macros
+  # In the top the taps at the right arrival lie up to 160 um from the store macros,
+  # and one buffer on that wire left its far end at 113 ps of slew.
+  if { [info exists ::env(SRAM_CLOCK_MIDDLE)] && $::env(SRAM_CLOCK_MIDDLE) } {
+    set middle [odb::dbInst_create $block [lindex $buffer_masters 0] "sram_clock_middle_$index"]
+    $middle setLocation {*}[$buffer getLocation]
+    $middle setPlacementStatus PLACED
+    [$middle findITerm A] connect $wire
+    set wire [odb::dbNet_create $block "sram_clock_span_$index"]
+    $wire setSigType CLOCK
+    [$middle findITerm Y] connect $wire
+    lappend chain $middle
+  }
   [$buffer findITerm A] connect $wire
-  lappend chains [list $feed $buffer]
+  lappend chains $chain
   incr index
 }
 detailed_placement
@@ -206,10 +221,20 @@ proc nearest_point { points x y } {
   return $best
 }
 
+# Put a middle buffer halfway between the feed buffer and the pin buffer
+proc place_middle { feed buffer middle } {
+  if { $middle eq "" } {
+    return
+  }
+  lassign [$feed getLocation] feed_x feed_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  $middle setLocation [expr { ($feed_x + $buffer_x) / 2 }] [expr { ($feed_y + $buffer_y) / 2 }]
+}
+
 proc place_on_tap { macro chain taps_of pass } {
   upvar lead lead lead_scene lead_scene
   lassign $macro inst net_name registers
-  lassign $chain feed buffer
+  lassign $chain feed buffer middle
   set register_mean [register_arrival $registers $lead_scene]
   set target [expr { $register_mean - $lead }]
   lassign [pin_center_um [$buffer findITerm A]] x y
@@ -236,6 +261,7 @@ proc place_on_tap { macro chain taps_of pass } {
     lappend tried $net
     $feed setLocation [to_dbu $tap_x] [to_dbu $tap_y]
     [$feed findITerm A] connect $net
+    place_middle $feed $buffer $middle
     estimate_parasitics -placement
     set arrival [clock_arrival "[$inst getName]/clk" $lead_scene]
     if { $arrival eq "" } {
@@ -253,6 +279,7 @@ proc place_on_tap { macro chain taps_of pass } {
   lassign $best net arrival distance tap_x tap_y
   $feed setLocation [to_dbu $tap_x] [to_dbu $tap_y]
   [$feed findITerm A] connect $net
+  place_middle $feed $buffer $middle
   puts [format "Clock tree: pass %d, %s fed from %s (%.1f um away), registers at %.1f ps,\
     clock at %.1f ps" $pass [$inst getName] [$net getName] $distance $register_mean $arrival]
 }
@@ -269,7 +296,7 @@ detailed_placement
 # slew that SRAM_CLOCK_SLEW allows at the macro pin.
 foreach macro $macros chain $chains {
   lassign $macro inst net_name registers
-  lassign $chain feed buffer
+  lassign $chain feed buffer middle
   set target [expr { [register_arrival $registers $lead_scene] - $lead }]
   set pin [get_pins "[$inst getName]/clk"]
   set best ""
@@ -288,7 +315,7 @@ foreach macro $macros chain $chains {
     }
   }
   $buffer swapMaster $best
-  set_dont_touch [get_cells [list [$feed getName] [$buffer getName]]]
+  set_dont_touch [get_cells [lmap chain_inst $chain { $chain_inst getName }]]
   puts [format "Clock tree: %s trimmed to %s, %.1f ps from its target" [$buffer getName] \
     [$best getName] $best_error]
 }
