@@ -69,3 +69,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Reserved beat bits
+[[allow]]
+what = "unread_input"
+names = ["mat_tdata[219]", "mat_tdata[220]", "mat_tdata[221]", "mat_tdata[222]", "mat_tdata[223]", "mat_tdata[224]", "mat_tdata[225]", "mat_tdata[226]", "mat_tdata[227]", "mat_tdata[228]", "mat_tdata[229]", "mat_tdata[230]", "mat_tdata[231]", "mat_tdata[232]", "mat_tdata[233]", "mat_tdata[234]", "mat_tdata[235]", "mat_tdata[236]", "mat_tdata[237]", "mat_tdata[238]", "mat_tdata[239]", "mat_tdata[240]", "mat_tdata[241]", "mat_tdata[242]", "mat_tdata[243]", "mat_tdata[244]", "mat_tdata[245]", "mat_tdata[246]", "mat_tdata[247]", "mat_tdata[248]", "mat_tdata[249]", "mat_tdata[250]", "mat_tdata[251]", "mat_tdata[252]", "mat_tdata[253]", "mat_tdata[254]", "mat_tdata[255]"]
+reason = "bits 219 to 255 of a matrix beat are reserved and ignored (Interface, stream beat formats); the port keeps the stream's full 256-bit width"
