@@ -14,13 +14,9 @@ PNR_TOP_VARS = BUS_LAYER_HOOK=$(abspath tools/laypnr/bus_layers.tcl) \
   ROUTED_REPAIR_HOOK=$(abspath tools/laypnr/routed_repair.tcl)
 PNR_ROUTE_HOOKS := tools/laypnr/routed_repair.tcl
 
-# Hooks of both levels that use the router's own commands
-PNR_PLACE_HOOKS := tools/laypnr/case_ports.tcl
-
 # One stage of the flow, as make targets of $(FLOW_HOME)/Makefile
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
-  CASE_PORT_REPAIR_HOOK=$(abspath tools/laypnr/case_ports.tcl) \
   YOSYS_EXE=$(shell command -v yosys) \
   PNR_THREADS=$(PNR_THREADS) \
   CTS_ARGS="$(PNR_CTS_ARGS)"
