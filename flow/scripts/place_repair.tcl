@@ -38,11 +38,6 @@ if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
   puts "Ports: $buffered output ports buffered next to their drivers"
 }
 
-# Repair slew on the nets of constant ports, in the router's own hook
-if { [info exists ::env(CASE_PORT_REPAIR_HOOK)] } {
-  source $::env(CASE_PORT_REPAIR_HOOK)
-}
-
 # Repair timing at placement so that the long wires of the spine get sized repeaters
 # before the clock tree, and placed slack is a fair forecast.
 estimate_parasitics -placement
