@@ -63,5 +63,14 @@ export ECO_HEADROOM_DEPTH = 8.1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
+# Test port trees, built by location at placement
+export TEST_TREE_PORTS = scan_en test_mode
+export TEST_TREE_FANOUT = 16
+export TEST_TREE_LEAF_SPAN = 40
+export TEST_TREE_TRUNK_SPAN = 120
+export TEST_TREE_LEAF = BUFx4f_ASAP7_75t_R
+export TEST_TREE_TRUNK = BUFx12f_ASAP7_75t_R
+export TEST_TREE_INVERTER = INVx8_ASAP7_75t_R
+
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -48,7 +48,8 @@ $(BUILD)/$(2)/keys/floorplan.key: FORCE
 $(BUILD)/$(2)/keys/place.key: FORCE
 	$$(call update_key,$(FLOW_SCRIPT_DIR)/scan_stitch.tcl $(FLOW_SCRIPT_DIR)/$(1)_pins.tcl \
 	  $(FLOW_SCRIPT_DIR)/eco_headroom.tcl $(FLOW_SCRIPT_DIR)/eco_headroom_release.tcl \
-	  $(FLOW_SCRIPT_DIR)/place_repair.tcl,)
+	  $(FLOW_SCRIPT_DIR)/place_repair.tcl \
+	  $(FLOW_SCRIPT_DIR)/constant_trees.tcl,)
 $(BUILD)/$(2)/keys/cts.key: FORCE
 	$$(call update_key,flow/cts.mk tools/pnr.mk $(FLOW_SCRIPT_DIR)/cts_pre.tcl $(FLOW_SCRIPT_DIR)/cts_post.tcl,)
 $(BUILD)/$(2)/keys/route.key: FORCE

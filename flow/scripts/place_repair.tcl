@@ -38,6 +38,9 @@ if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
   puts "Ports: $buffered output ports buffered next to their drivers"
 }
 
+# Rebuild the trees of the test ports
+source $::env(FLOW_SCRIPTS)/constant_trees.tcl
+
 # Repair timing at placement so that the long wires of the spine get sized repeaters
 # before the clock tree, and placed slack is a fair forecast.
 estimate_parasitics -placement
