@@ -181,7 +181,7 @@ check-floorplan:
 	    log=$(BUILD)/check/$$level.$$stage.log; \
 	    CHECK_LEVEL=$$level CHECK_STAGE=$$stage CHECK_DB=$(BUILD)/$$level/$$stage.odb \
 	      CHECK_CONFIG=flow/$$level/config.mk CHECK_LIMITS=signoff/$$level.limits.toml \
-	      PASS_DISTANCE_LIMIT=40 CHANNEL_FILL_LIMIT=20 \
+	      PASS_DISTANCE_LIMIT=200 CHANNEL_FILL_LIMIT=20 \
 	      $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; \
 	    grep -E '^(PASS|FAIL|Checking)' $$log; \
 	    pass=$$(grep -c '^PASS' $$log); fail=$$(grep -c '^FAIL' $$log); \

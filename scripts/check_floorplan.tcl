@@ -404,7 +404,7 @@ if { $level eq "neap_trsv" } {
   check lane_channels [expr { $widest <= 12.0 && $overlaps == 0 }] \
     [format "widest channel between lanes %.3f um, limit 12 um" $widest]
 
-  # Pass-through stage registers next to their pins
+  # Pass-through stage registers within reach of their pins
   set limit $::env(PASS_DISTANCE_LIMIT)
   foreach { pattern name } {mrb_in_* stage_one mrb_out_* stage_two} {
     set worst 0.0

@@ -25,8 +25,9 @@ export MACRO_HALO = 1.08
 export STORE_PAIR_GAP = 4.32
 export STORE_EDGE_OFFSET = 15.12
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_pass_place.tcl
-export PASS_BAND_WIDTH = 10.8
-export PASS_EDGE_KEEP = 1.08
+export PASS_BAND_WIDTH = 21.6
+export PASS_STAGE_ONE_INSET = 130
+export PASS_STAGE_TWO_INSET = 100
 export PASS_STAGE_ONE = u_passthrough.*_stage1*
 
 # Pins

@@ -89,13 +89,17 @@ proc edge_slots { block x_low x_high slot_width count center_y } {
   return $slots
 }
 
-# Fix stage one beside mrb_in_* on the east edge and stage two beside mrb_out_* on the west edge
-# The long hop between the stages then lies between the registers, where the budget has room.
+# Fix stage one in a band inset from the east edge and stage two inset from the west edge
+# The insets share the bus budget out as the timing plan does: about 0.32 ns from
+# mrb_in_* to stage one, 0.67 ns between the stages and 0.24 ns from stage two to
+# mrb_out_*. With both stages at the edges the hop between them was 522 um and missed
+# by 67 ps at global route, while the port paths kept over 200 ps.
 set band $::env(PASS_BAND_WIDTH)
-set keep $::env(PASS_EDGE_KEEP)
+set one_inset $::env(PASS_STAGE_ONE_INSET)
+set two_inset $::env(PASS_STAGE_TWO_INSET)
 foreach { stage pattern x_low x_high } [list \
-    one "mrb_in_*" [expr { $core_right - $keep - $band }] [expr { $core_right - $keep }] \
-    two "mrb_out_*" [expr { $core_left + $keep }] [expr { $core_left + $keep + $band }]] {
+    one "mrb_in_*" [expr { $core_right - $one_inset - $band }] [expr { $core_right - $one_inset }] \
+    two "mrb_out_*" [expr { $core_left + $two_inset }] [expr { $core_left + $two_inset + $band }]] {
   set flops [port_registers $block $pattern]
   set slot_width 0.0
   foreach inst $flops {
