@@ -18,7 +18,7 @@ proc iterm_point { iterm } {
   return [list [to_um [$box xCenter]] [to_um [$box yCenter]]]
 }
 
-# Loads below a net, through the buffers and inverters that are taken out
+# Loads below a net, through the buffers (hold buffers too) and inverters that are taken out
 # Each load is returned with the parity of the inverters above it.
 proc tree_loads { net } {
   set loads {}
@@ -34,7 +34,7 @@ proc tree_loads { net } {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set name [$master getName]
-      if { [$master getType] eq "CORE" && [regexp {^(BUF|INV)} $name] && ![$inst isFixed] } {
+      if { [$master getType] eq "CORE" && [regexp {^(BUF|HB|INV)} $name] && ![$inst isFixed] } {
         lappend cells $inst
         lappend queue [list [[$inst findITerm Y] getNet] [expr { $parity ^ [string match "INV*" $name] }]]
       } else {
