@@ -4,7 +4,8 @@
 # Timing repair leaves the nets of case-analysis ports alone, so the scan enable kept
 # whatever buffers placement gave it, up to 80 loads on one inverter, and sign-off found
 # 1,133 of its pins over the 160 ps slew limit. The tree is built here by location, with
-# at most TEST_TREE_FANOUT loads on each buffer, within a span, up to a single root.
+# at most TEST_TREE_FANOUT loads on each buffer, within a span, up to a single root, and
+# its nets are kept from later repairs, which hung eight loads on a hold buffer there.
 source $::env(FLOW_SCRIPTS)/layout_util.tcl
 
 set block [ord::get_db_block]
@@ -89,6 +90,7 @@ proc build_tree { block source loads name } {
         [lindex $item 0] connect $net
       }
       [$buffer findITerm A] connect $source
+      set_dont_touch [get_nets [$net getName]]
       lappend next [list [$buffer findITerm A] $x $y]
       incr count
     }
@@ -141,6 +143,7 @@ foreach port_name $::env(TEST_TREE_PORTS) {
     }
   }
   lassign [build_tree $block $root_net $true_loads $port_name] count levels
+  set_dont_touch [get_nets [$root_net getName]]
   if { [llength $inverted_loads] > 0 } {
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TEST_TREE_INVERTER)] \
       "${port_name}_tree_inverter"]
