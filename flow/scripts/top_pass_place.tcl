@@ -97,9 +97,12 @@ proc edge_slots { block x_low x_high slot_width count center_y } {
 set band $::env(PASS_BAND_WIDTH)
 set one_inset $::env(PASS_STAGE_ONE_INSET)
 set two_inset $::env(PASS_STAGE_TWO_INSET)
+set site [expr { [to_um [[[lindex [$block getRows] 0] getSite] getWidth]] }]
+set one_low [snap_um [expr { $core_right - $one_inset - $band }] $site]
+set two_low [snap_um [expr { $core_left + $two_inset }] $site]
 foreach { stage pattern x_low x_high } [list \
-    one "mrb_in_*" [expr { $core_right - $one_inset - $band }] [expr { $core_right - $one_inset }] \
-    two "mrb_out_*" [expr { $core_left + $two_inset }] [expr { $core_left + $two_inset + $band }]] {
+    one "mrb_in_*" $one_low [expr { $one_low + $band }] \
+    two "mrb_out_*" $two_low [expr { $two_low + $band }]] {
   set flops [port_registers $block $pattern]
   set slot_width 0.0
   foreach inst $flops {
