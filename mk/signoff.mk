@@ -6,6 +6,7 @@
 signoff: signoff-top checks check-floorplan
 	@$(MAKE) --no-print-directory check-scan LEVEL=trsv_lane
 	@$(MAKE) --no-print-directory check-scan LEVEL=neap_trsv
+	@$(MAKE) --no-print-directory flat-timing
 
 signoff-lane: gds-lane abstract-lane
 	signoff run signoff/trsv_lane.toml -j $(THREADS)
