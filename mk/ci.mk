@@ -3,8 +3,8 @@
 CI := $(BUILD)/ci
 CI_RESULTS := $(CI)/results.txt
 
-# Sign-off checks that need only the sources; mutants join once the testbench passes
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off checks that need only the sources
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Every step, in the order that it runs. A step without a result at the end did not run.
 CI_LEVEL_STEPS := synth floorplan place cts route router-drc setup-slack hold-slack equiv early
@@ -42,7 +42,7 @@ ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(THREADS) threads"
-	-@$(MAKE) --no-print-directory -k ci-function ci-trsv_lane
+	-@$(MAKE) --no-print-directory -k -j 2 ci-function ci-trsv_lane
 	-@$(MAKE) --no-print-directory -k ci-neap_trsv
 	-@$(MAKE) --no-print-directory -k ci-floorplan-check
 	@for step in $(CI_STEPS); do \
