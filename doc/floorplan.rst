@@ -186,14 +186,18 @@ Ports                              edge     stretch
 ``rhs_*``, ``clk``, ``rst_n``      south    centre
 ``sol_*``, ``mat3_*``, ``mat1_*``  south    east of the centre
 ``hclk``, ``hresetn``, ``ahb_*``,  north    centre, 120 wide
-``irq``, ``scan_*``, ``test_mode``
+``irq``, ``test_mode``, scan bits
+32 to 39
+scan bits 0 to 15                  south    80 to 85 each side of the centre
+scan bits 16 to 31                 north    80 to 85 each side of the centre
 ``mrb_in_*``                       east     mid-height, 40 tall, M4 and M6
 ``mrb_out_*``                      west     mid-height, 40 tall, M4 and M6
 =================================  =======  =====================================
 
 The south and north pins sit over the lanes, so they are on M7 and their wires
-run north or south on M7 to the spine. The top buffers no port, because every
-port path ends on a register in the spine. The lane has all of its ports on
+run north or south on M7 to the spine. Input ports get no buffer, because
+every input path ends on a register in the spine, and far output ports get
+one beside their driver (see below). The lane has all of its ports on
 its north edge in the 100 at its east end, on M5. In the top these stretches
 face the spine near the die centre in all four lanes.
 
@@ -202,24 +206,20 @@ Pass-through stages
 
 The bus budget gives about 0.32 ns from ``mrb_in_*`` to the first stage, 0.67
 ns between the stages and 0.24 ns from the second stage to ``mrb_out_*``. The
-nets between the stages, and the repeaters that repair adds on them, are held
-to M4 to M7. On the spine's lower layers the hop missed by 326 ps at global
-route. The
-first-stage registers are therefore fixed next to their pins in a band 10.8
-wide, 1.08 from the east edge, and the second stage in the same band at the
-west edge, both centred at mid-height. Every other site of a band stays empty
-for buffers. The long hop between the stages then lies where the budget has
-room. The check holds each register within 40 of its pin. In the placed top
-the farthest register is 11.3 from its pin, and the pin-to-register wire costs
-about 6 ps.
+stages are placed to match it. The first-stage registers are fixed in a band
+21.6 wide whose east side stands 130 in from the east edge, and the second
+stage in the same band 100 in from the west edge, both in the rows nearest to
+mid-height. Every other site of a band stays empty for buffers. The hop
+between the stages is then about 290 long. The nets between the stages, and
+the repeaters that repair adds on them, are held to M4 to M7, because on the
+spine's lower layers the hop missed by 326 ps at global route.
 
-======================  ===========  ==================
-Path (placed top)       slack (ps)   note
-======================  ===========  ==================
-``mrb_in_*`` to stage 1  +327        input delay 495
-stage 1 to stage 2      +78          about 510 of wire
-stage 2 to ``mrb_out_*``  +212        output delay 495
-======================  ===========  ==================
+The first layouts fixed both stages next to their pins. The hop then ran 522
+in one cycle and missed by 67 ps at global route, while the port paths kept
+more than 200 ps. The floorplan check holds each register within 200 of its
+pin, and the target check times the port paths against 0.32 and 0.24 ns.
+Output ports that lie more than 40 from their drivers, ``mrb_out_*`` among
+them, get a BUFx6f beside the driver at placement.
 
 Routing layers
 --------------
@@ -228,10 +228,13 @@ The lane routes signals on M2 to M6 and carries clocks from M4. The top routes
 signals up to M7. M8 and M9 carry power only. The check compares
 ``MAX_ROUTING_LAYER`` with the top layer of each level's limits.
 
-The top skips the repair at global route. That repair buffers every net that
-runs over a block for sharper edges, which no limit asks for, and at the top
-it added 23,618 buffers on 21,479 nets and a quarter more overflow. Setup and
-slew that routing adds at the top are therefore not repaired yet.
+The top skips the flow's repair at global route. That repair buffers every
+net that runs into or over a block for sharper edges, which no limit asks for,
+and at the top it added 23,618 buffers on 21,479 nets and a quarter more
+overflow. The global route hook repairs setup alone instead, with a margin of
+10 ps, and after detailed routing the router's own repair times the extracted
+routes, repairs setup, hold and slew, routes again and undoes a round that
+loses (``runs/route-top-2.rst``).
 
 Power grid
 ----------
@@ -295,8 +298,10 @@ top, 12 store macros        40.1 to 61.6 ps  89.0 to 138.9 ps
 ==========================  ===============  ================
 
 The store macros lie at the ends of the spine, where few tree nets arrive at
-the right time, and their feed wires run up to 214 um. Two of them break the
-70 ps clock slew limit at the pin buffer's input in the routed top.
+the right time, and their feed wires run up to 214 um. With two buffers, the
+pin buffer's input reached 113 ps of slew in the routed top, so each store
+macro's chain has a third buffer halfway along the feed wire
+(``SRAM_CLOCK_MIDDLE``). The tap search places it with the feed buffer.
 
 In the top, the tree builder takes the lanes' clock pins as sinks with the
 clock tree delay of the lane view (``max_clock_tree_path``, about 400 ps at
@@ -325,8 +330,7 @@ After the first global placement the flops of each clock domain are ordered
 along a serpentine through bands of 5.4, cut into equal pieces, and each
 piece is folded so that it starts and ends at its end nearer the scan ports.
 No chain ends on the first stage of a synchronizer (a flop whose data comes
-from another clock domain). ``scan_en`` reaches the flops through the buffer
-tree that repair builds. The chains are listed in
+from another clock domain). The chains are listed in
 ``build/LEVEL/flow/results/asap7/LEVEL/base/scan_chains.txt``.
 
 =====  ==========  ===========  =========  ===============
@@ -338,7 +342,17 @@ top    ``hclk``    39           1          180
 =====  ==========  ===========  =========  ===============
 
 In the top, bits ``8L`` to ``8L+7`` of ``scan_in`` and ``scan_out`` go to
-lane ``L``.
+lane ``L``. These ports sit on the die edge beyond their lane, under or above
+the lane's scan pins, because in functional mode they are timed at half a
+period and the wire from the north edge to a south lane missed by 60 ps.
+
+``scan_en`` and ``test_mode`` are held constant by case analysis in every mode,
+and timing repair leaves their nets as it finds them. At placement the hook
+takes out whatever buffers these nets carry and builds a tree by location:
+at most 16 loads on a BUFx4f within 40 at the leaves, and at most 16 on a
+BUFx12f within 120 above, up to a single root. Left to placement, the lane's
+scan enable had up to 80 loads on one inverter, and sign-off found 1,133 pins
+over the 160 ps slew limit.
 
 Headroom for the B0 revision
 ----------------------------

@@ -355,9 +355,13 @@ transfer ends with OKAY (``ahb_readyout`` 1, ``ahb_resp`` 0), or the ERROR
 response begins (``ahb_readyout`` 0, ``ahb_resp`` 1) and ends in the third
 cycle (``ahb_readyout`` 1, ``ahb_resp`` 1). ``ahb_rdata`` is valid in the
 cycle in which a read ends with OKAY. A write takes effect at the edge that
-ends it. A transfer that gets ERROR changes nothing. From the first ``hclk``
-edge at which ``hresetn`` is low, ``ahb_readyout`` is 1 and ``ahb_resp`` 0
-until a transfer is taken after the reset.
+ends it. A transfer that gets ERROR changes nothing. The response registers
+have no reset, so that a transfer can be taken at the first edge after
+``hresetn`` rises. While ``hresetn`` is low their sequence ends within four
+``hclk`` edges from any state, including a transfer under way and the
+unknown state after power-up. From the fourth edge at which
+``hresetn`` is low, ``ahb_readyout`` is 1 and ``ahb_resp`` 0 until a transfer
+is taken after the reset.
 
 The following transfers get ERROR:
 

@@ -542,7 +542,24 @@ of at most 12 um separates the west and east lanes. The sums are 87 + 75 + 87
 These figures are recomputed from the first synthesis at the lane's starting
 utilization of 62% (cell area plus macro area over the core area at
 floorplan). The derivation, the placement of macros and pins and the power
-grid are in *Floorplan*.
+grid are in *Floorplan*. The outline that this gives is the one that the
+layouts use:
+
+==========  ==================  ============  ===========================
+outline     width x height      area          note
+==========  ==================  ============  ===========================
+lane        259.848 x 93.420    24,275 um2    62.0% at floorplan
+top die     534.168 x 266.760   142,495 um2   aspect 2.00, spine 75.6 tall
+==========  ==================  ============  ===========================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f595cf9``, the last change that the routed
+layouts called for (the clock-gate enables of the stream slices, see
+*Top routing, second round* in the run records). Later changes to the RTL
+need a reason from a failing test or a sign-off miss, and are listed with
+their commit in the README.
 
 Size of the FMA array
 ---------------------
