@@ -21,9 +21,7 @@ endif
 ifeq ($(DESIGN_NAME),neap_trsv)
 export PORT_CLOCK_LEAD = 40
 endif
-# The first pass-through stage stands 130 um in from its pins, so that wire covers
-# its hold, and moving it early only widened the skew (122.7 ps at SS).
-export PORT_CLOCK_SKIP = clk hclk rst_n hresetn scan_en test_mode scan_in* mrb_in_*
+export PORT_CLOCK_SKIP = clk hclk rst_n hresetn scan_en test_mode scan_in*
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 10

@@ -1,14 +1,11 @@
 # Setup repair before legalization
 
-# Buffer far output ports next to their drivers, one buffer a port
+# Buffer far output ports next to their drivers
 # The top's output ports sit at the die edge, about 100 um of wire over a lane from their
 # registers in the spine, where no rows are. A register alone drove sol_tdata to 650 ps
-# of slew, and repair leaves port nets to the ports' own buffers. Ports that share a net,
-# such as the reserved bits behind one tie cell, each get their own buffer, since one
-# buffer for all 54 reserved bits of sol_tdata left them at 1.8 ns.
+# of slew, and repair leaves port nets to the ports' own buffers.
 if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
   set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster $::env(OUTPUT_PORT_BUFFER)]
   set buffered 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -33,14 +30,9 @@ if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
     if { $distance < [ord::microns_to_dbu $::env(OUTPUT_PORT_REACH)] } {
       continue
     }
-    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
-    set port_net [odb::dbNet_create $block "port_net_$buffered"]
-    $buffer setLocation $driver_x $driver_y
-    $buffer setPlacementStatus PLACED
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm Y] connect $port_net
-    [$buffer findITerm A] connect $net
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(OUTPUT_PORT_BUFFER) \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name port_buffer
     incr buffered
   }
   puts "Ports: $buffered output ports buffered next to their drivers"
