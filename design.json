@@ -94,7 +94,8 @@
       "+test=deadlock_abort",
       "+test=core_reset",
       "+test=ahb",
-      "+test=pass_boundary"
+      "+test=pass_boundary",
+      "+test=directed"
     ]
   },
   "spec": "doc/spec.rst",

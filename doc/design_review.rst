@@ -42,7 +42,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - high
      - Separate read and write channels at each lane port. Held reads are
        parked in the dispatcher, and writes meet only write arbitration.
-     - ``make model``, short_rows
+     - ``make model``, short_rows, directed (own_row_dependency)
    * - R3
      - The index buffer had entries only for off-diagonal blocks, so a row
        with none (row 0 of a forward pass) had no end-of-row mark and took
@@ -84,7 +84,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - medium
      - Every stream ``tready`` and ``sol_tvalid`` is forced low by the
        asynchronously asserted core reset.
-     - core_reset
+     - core_reset, directed (short_reset)
    * - R8
      - The IR-drop limit was given in full to each level. 2.8% at the top
        plus 2.8% in the lane puts 5.6% on lane cells against 3%.
@@ -137,7 +137,7 @@ Murphi models run by ``make model`` in *Protocol model*.
      - The deadlock rule (every lane with work waits on a parked read, no
        write in flight, for 1,024 cycles) and an ``ABORT`` command that
        clears the pass.
-     - deadlock_abort
+     - deadlock_abort, directed (long_run)
    * - R15
      - Eleven macros with 10 um halos need about 277 um of a 236 um lane, and
        abutting pairs cover each other's left-edge pins.
@@ -191,14 +191,14 @@ Murphi models run by ``make model`` in *Protocol model*.
      - high
      - Only issue stalls. Issued products, reduces, applies and writes always
        advance, with a valid bit in each stage.
-     - mixed, latency assertions
+     - directed (cross_lane_finish), mixed, latency assertions
    * - R21
      - After an abort, the beats that the stream master still holds for the
        aborted pass are taken as rows of the next pass.
      - medium
      - Each lane, and a chosen load, takes and drops beats through ``tlast``
        before the next command can start.
-     - deadlock_abort
+     - deadlock_abort, directed (abort_write_in_flight, abort_held_read)
    * - R22
      - The AHB-Lite side accepted ``START`` while the core was in reset, and
        the command was lost. A reset of ``hresetn`` alone changed the
@@ -213,4 +213,4 @@ Murphi models run by ``make model`` in *Protocol model*.
      - medium
      - The count runs only while every lane is stalled on a parked read or
        done, at least one is stalled, and no write is in flight.
-     - deadlock_abort
+     - deadlock_abort, directed (own_row_dependency, long_run)

@@ -160,7 +160,7 @@ The specification leaves a few points open that the models had to settle. The di
 Counterexamples
 ---------------
 
-Each counterexample below was found by a model and is closed by the rule named. Each one also gives a directed test of the top-level testbench. The switch that reopens it is kept in the model and is exercised by ``make model``.
+Each counterexample below was found by a model and is closed by the rule named. Each one also gives a directed test of the top-level testbench, and the four tests run in its ``directed`` run (see *Verification*, section "Directed run"). The switch that reopens it is kept in the model and is exercised by ``make model``.
 
 **Responses out of order.** The first message model read "hold = 0 reads go at once" literally, and let a lane's reads to different banks wait at their banks independently. With no dependencies and all three rows on lane 0, the reads of b(0) (bank 0) and b(1) (bank 1) both left the queue, bank 1 answered first and the lane took b(1) as b(0). In the design, bank 0 is kept busy by another lane's write while bank 1 is free. Decision 2 closes it (switch ``IN_ORDER_GRANT``). The test ``dispatch_read_order`` sends rows 4 and 5 back to back on lane 0 while lanes 1 to 3 write rows 0, 8 and 12 into bank 0, sweeps the offset of lane 0's stream, and checks the order of lane 0's responses.
 

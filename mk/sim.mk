@@ -5,7 +5,7 @@ TB_TOP := neap_trsv_tb
 TB_FILES := $(sort $(wildcard tb/*.sv))
 SIM_SOURCES := $(SIM_MODELS) $(RTL_TOP) $(TB_FILES)
 SIM_TESTS := workload backward mixed short_rows long_rows bank_collision fp_specials deadlock_abort \
-             core_reset ahb pass_boundary
+             core_reset ahb pass_boundary directed
 SIM_PERIOD_NS := 0.9
 SIM_RUNS = $(if $(TEST),$(TEST),$(SIM_TESTS))
 VERILATOR ?= verilator

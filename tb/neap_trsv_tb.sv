@@ -62,8 +62,17 @@ module neap_trsv_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // Design
-  logic         rst_n = 1'b0;
-  logic         hresetn = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
+  // Assert both resets by a falling edge just after time zero
+  // A reset that starts low has no edge, so a flop with an asynchronous reset would
+  // keep its start state until the first clock edge, which a random start exposes.
+  initial begin
+    #0.01;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
+
   logic [255:0] mat_tdata [4];
   logic [3:0]   mat_tvalid;
   logic [3:0]   mat_tlast;
@@ -93,6 +102,7 @@ module neap_trsv_tb;
   logic         ahb_resp;
   logic         irq;
   logic [39:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   neap_trsv dut (
     .clk          (clk),
@@ -141,7 +151,7 @@ module neap_trsv_tb;
     .ahb_resp     (ahb_resp),
     .irq          (irq),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (40'd0),
     .scan_out     (scan_out)
   );
@@ -287,6 +297,7 @@ module neap_trsv_tb;
     .clk        (clk),
     .cycle      (cycle),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .mat_tready (mat_tready),
     .rhs_tready (rhs_tready),
     .sol_tvalid (sol_tvalid)
@@ -1025,7 +1036,32 @@ module neap_trsv_tb;
 
     // Normal pass after both resets
     run_pass(3, 20000);
+
+    // A write in the first cycle after hresetn rises ends only once its register is out of reset
+    write_after_ahb_reset();
     end_checks();
+  endtask
+
+  // The write's address phase ends at the first hclk edge after the pin rises. The registers leave reset
+  // at the second edge, so the write must not end there.
+  task automatic write_after_ahb_reset();
+    logic [31:0] ignored;
+    note("AHB reset, then a write of IRQ_ENABLE in the first cycle after hresetn rises");
+    @(posedge hclk);
+    #0.9;
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    irq_enable = '0;
+    u_ahb.transfer(1'b1, BASE | 32'(IRQ_ENABLE), 3'd2, 32'h5, 0, 1'b1, ignored);
+    if (u_ahb.last_waits < 2) begin
+      fail($sformatf("first write after hresetn ended after %0d wait states, while the registers were in reset",
+                     u_ahb.last_waits));
+    end
+    irq_enable = 3'h5;
+    reg_expect(IRQ_ENABLE, 32'h5, '1, "first write after hresetn");
+    reg_write(IRQ_ENABLE, 32'h7);
   endtask
 
   task automatic test_pass_boundary();
@@ -1085,6 +1121,380 @@ module neap_trsv_tb;
     end_checks();
   endtask
 
+  // Directed run
+
+  // Switch to another case with every stream at its start. A source never takes back a beat that it
+  // offers, so a case that holds lanes back stops every matrix stream before the jump.
+  task automatic open_case(string name, int budget, logic hold_matrix);
+    load_case(name);
+    for (int lane = 0; lane < 4; lane++) begin
+      mat_allowed[lane] = 0;
+      if (hold_matrix) mat_stop[lane] = 0;
+    end
+    rhs_allowed = 0;
+    set_traffic(0, 0, 100);
+    jump_streams(0);
+    cycle_limit = cycle + budget;
+  endtask
+
+  // First beat after a pass
+  function automatic int pass_end(int index, int lane);
+    return index + 1 < pass_count ? pass_word(index + 1, P_LANE_START + lane) : mat_count[lane];
+  endfunction
+
+  // Let a lane's stream run to the end of a pass and stop there, before it offers the next pass's beat
+  function automatic void release_lane(int index, int lane);
+    mat_stop[lane] = pass_end(index, lane);
+  endfunction
+
+  // Wait for the first beat of a lane's pass to be taken
+  task automatic wait_first_beat(int index, int lane, int timeout);
+    int limit;
+    limit = cycle + timeout;
+    while (mat_taken[lane] <= pass_word(index, P_LANE_START + lane) && cycle < limit) @(posedge clk);
+    if (mat_taken[lane] <= pass_word(index, P_LANE_START + lane)) begin
+      fail($sformatf("no beat of lane %0d taken within %0d cycles", lane, timeout));
+    end
+  endtask
+
+  // Whole pass with one lane held until another lane's first beat is taken, and delay cycles more. Every
+  // stream stops at the end of the pass, so that the next pass can hold any lane.
+  task automatic run_pass_staggered(int index, int held, int lead, int delay, int timeout);
+    logic [2:0] seen;
+    int cycles;
+    int columns;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != held) release_lane(index, lane);
+    end
+    configure(index);
+    start(index);
+    wait_first_beat(index, lead, timeout);
+    wait_cycles(delay);
+    release_lane(index, held);
+    wait_status(DONE, 1'b0, timeout, seen);
+    reg_expect(STATUS, 32'd0, 32'h1, "BUSY after DONE");
+    check_counters(index, cycles, columns);
+    finish_unload(index, seen, timeout);
+    wait_idle(400, "after the pass");
+    reg_expect(ERROR, 32'd0, 32'h3, "ERROR after a clean pass");
+  endtask
+
+  // Write START until the block takes it, so that the command follows the previous one at once
+  task automatic start_when_idle(int index, int timeout, output int attempts);
+    logic [31:0] ignored;
+    logic error;
+    int limit;
+    limit = cycle + timeout;
+    current_pass = index;
+    arm_gates(index, 1'b0);
+    attempts = 0;
+    do begin
+      start_cycle = cycle;
+      reg_access(1'b1, COMMAND, 32'd1, 2, ignored, error);
+      attempts++;
+    end while (error && cycle < limit);
+    if (error) fail($sformatf("START refused for %0d cycles after an abort", timeout));
+  endtask
+
+  // Rows 4 and 5 of lane 0 against three writes into bank 0, at every offset of lane 0's stream
+  task automatic directed_read_order();
+    open_case("read_order", 40000, 1'b1);
+    note($sformatf("dispatch_read_order: lane 0 released 0 to %0d cycles after lane 1", pass_count - 1));
+    for (int index = 0; index < pass_count; index++) run_pass_staggered(index, 0, 1, index, 4000);
+    end_checks();
+  endtask
+
+  // Abort around the grants of four writes into bank 0, then START as soon as BUSY falls. The four
+  // writes are granted about 70 cycles after the run begins.
+  localparam int ABORT_WRITE_FIRST = 44;
+
+  task automatic directed_abort_write();
+    int attempts;
+    int most;
+    open_case("abort_write", 80000, 1'b0);
+    note($sformatf("abort_write_in_flight: ABORT %0d to %0d cycles after the first beat", ABORT_WRITE_FIRST,
+                   ABORT_WRITE_FIRST + pass_count / 2 - 1));
+    configure(0);
+    most = 0;
+    for (int step = 0; step < pass_count / 2; step++) begin
+      start(2 * step);
+      wait_first_beat(2 * step, 0, 4000);
+      wait_cycles(ABORT_WRITE_FIRST + step);
+      arm_gates(2 * step, 1'b1);
+      reg_write(COMMAND, 32'd2);
+      start_when_idle(2 * step + 1, 4000, attempts);
+      if (attempts > most) most = attempts;
+      finish_started_pass(2 * step + 1, 8000);
+      reg_expect(ERROR, 32'd0, 32'h3, "ERROR after the pass behind an abort");
+    end
+    note($sformatf("abort_write_in_flight: up to %0d START writes until one was taken", most));
+    end_checks();
+  endtask
+
+  // Abort in each cycle around lane 0's issue of a read of x(0), whose row lane 1 never sends. The ABORT
+  // goes 8 or 9 cycles after START, and lane 0's stream is released 4 to 19 cycles after START, which
+  // moves the read from before the abort to after it.
+  task automatic directed_abort_held();
+    logic [31:0] value;
+    open_case("abort_held", 60000, 1'b1);
+    note($sformatf("abort_held_read: lane 0 released 4 to %0d cycles after START", 3 + pass_count / 4));
+    for (int step = 0; step < pass_count / 2; step++) begin
+      release_lane(2 * step, 2);
+      release_lane(2 * step, 3);
+      configure(2 * step);
+      start(2 * step);
+      fork
+        begin
+          wait_cycles(4 + step / 2);
+          release_lane(2 * step, 0);
+        end
+        begin
+          wait_cycles(8 + step % 2);
+          arm_gates(2 * step, 1'b1);
+          reg_write(COMMAND, 32'd2);
+        end
+      join
+      release_lane(2 * step, 1);
+      wait_idle(4000, "abort with a parked read");
+      wait_streams(2 * step, 400, "abort with a parked read");
+      reg_expect(IRQ_STATUS, 32'd0, 32'h7, "no interrupt from the abort");
+      reg_read(ROWS_DONE, value);
+      if (value > 2) fail($sformatf("ROWS_DONE %0d after the abort, only rows 4 and 5 can be written", value));
+      for (int lane = 0; lane < 4; lane++) release_lane(2 * step + 1, lane);
+      run_pass(2 * step + 1, 8000);
+    end
+    end_checks();
+  endtask
+
+  // Every row on lane 0, each reading the one before it
+  task automatic directed_own_row();
+    open_case("own_row", 30000, 1'b0);
+    note("own_row_dependency: chains of rows on lane 0 alone");
+    for (int index = 0; index < pass_count; index++) run_pass(index, 12000);
+    end_checks();
+  endtask
+
+  // Two lanes whose next rows wait on the rows that the other lane is finishing (review R20)
+  task automatic directed_cross_lane();
+    open_case("cross_lane", 40000, 1'b1);
+    note("cross_lane_finish: lanes 0 and 1 waiting on each other's finishing rows");
+    for (int index = 0; index < pass_count; index++) begin
+      run_pass_staggered(index, index % 2, 1 - index % 2, index < 16 ? index / 2 : 3 * (index - 16), 4000);
+    end
+    end_checks();
+  endtask
+
+  // Wide exponents and reduce sums at the FP32 limits, with gaps in the matrix streams
+  task automatic directed_sum_register();
+    open_case("sum_register", 30000, 1'b0);
+    note("sum_register: wide exponents, matrix streams with 50% gaps");
+    set_traffic(50, 0, 100);
+    for (int index = 0; index < pass_count; index++) run_pass(index, 12000);
+    end_checks();
+  endtask
+
+  // Short rows behind finishing rows, at three stream rates
+  task automatic directed_short_tail();
+    open_case("short_tail", 40000, 1'b0);
+    note("short_tail: short rows behind finishing rows");
+    for (int index = 0; index < pass_count; index++) begin
+      set_traffic(index == 0 ? 0 : (index == 1 ? 25 : 60), 0, 100);
+      run_pass(index, 12000);
+    end
+    end_checks();
+  endtask
+
+  // Change test_mode between clk edges
+  task automatic set_test_mode(logic value);
+    @(posedge clk);
+    #(clk_half * 0.5);
+    test_mode = value;
+  endtask
+
+  // Test mode over a port that is ready or valid, which must read 0 until test_mode falls
+  task automatic test_mode_window(string what);
+    note($sformatf("test_mode raised %s", what));
+    set_test_mode(1'b1);
+    wait_cycles(60);
+    set_test_mode(1'b0);
+    wait_cycles(2);
+  endtask
+
+  // Stream ports and store writes in test mode
+  task automatic directed_test_mode();
+    logic [2:0] seen;
+    int cycles;
+    int columns;
+    int limit;
+    logic reached;
+    open_case("test_mode", 30000, 1'b1);
+
+    // Solution beat waiting at the port
+    for (int lane = 0; lane < 4; lane++) release_lane(0, lane);
+    sol_stop = pass_word(0, P_SOL_START);
+    configure(0);
+    start(0);
+    wait_status(DONE, 1'b0, 8000, seen);
+    check_counters(0, cycles, columns);
+    limit = cycle + 2000;
+    while (!sol_tvalid && cycle < limit) @(posedge clk);
+    wait_cycles(30);
+    if (!sol_tvalid) fail("no solution beat waits at the port");
+    test_mode_window("over a waiting solution beat");
+    if (!sol_tvalid) fail("solution beat gone after test mode");
+    sol_stop = sol_count;
+    finish_unload(0, seen, 4000);
+    wait_idle(400, "after the unload");
+
+    // Load with the right-hand side paused, then the run with every matrix stream paused
+    rhs_stop = pass_word(1, P_MARK_BEAT);
+    configure(1);
+    start(1);
+    limit = cycle + 4000;
+    while (!(rhs_position >= rhs_stop && !rhs_tvalid && rhs_tready) && cycle < limit) @(posedge clk);
+    if (!rhs_tready) fail("load not ready for beats");
+
+    // Let the last beat reach its bank, since a write that meets test mode is dropped
+    wait_cycles(10);
+    test_mode_window("during the load");
+    if (!rhs_tready) fail("load not ready after test mode");
+    rhs_stop = rhs_count;
+    limit = cycle + 4000;
+    while (mat_tready != 4'hF && cycle < limit) @(posedge clk);
+    if (mat_tready != 4'hF) fail($sformatf("matrix streams not ready at the start of the run (%b)", mat_tready));
+    test_mode_window("at the start of the run");
+    if (mat_tready != 4'hF) fail($sformatf("matrix streams not ready after test mode (%b)", mat_tready));
+    for (int lane = 0; lane < 4; lane++) release_lane(1, lane);
+    wait_status(DONE, 1'b0, 8000, seen);
+    check_counters(1, cycles, columns);
+    finish_unload(1, seen, 4000);
+    wait_idle(400, "after the pass");
+
+    // Every write of pass 2 in test mode: lane 0's only row goes last and every other row reads it.
+    // Wait 20 cycles after its last beat so that its index entry is read before the macros are held off.
+    for (int lane = 1; lane < 4; lane++) release_lane(2, lane);
+    configure(2);
+    start(2);
+    limit = cycle + 4000;
+    do begin
+      @(posedge clk);
+      reached = 1'b1;
+      for (int lane = 1; lane < 4; lane++) begin
+        reached &= mat_position[lane] >= pass_word(2, P_LANE_START + lane) + pass_word(2, P_LANE_BEATS + lane);
+      end
+    end while (!reached && cycle < limit);
+    release_lane(2, 0);
+    while (mat_position[0] < pass_word(2, P_LANE_START) + pass_word(2, P_LANE_BEATS) && cycle < limit) @(posedge clk);
+    wait_cycles(20);
+    note("test_mode raised while the run writes every row");
+    set_test_mode(1'b1);
+    wait_status(DONE, 1'b0, 8000, seen);
+    check_counters(2, cycles, columns);
+    wait_idle(400, "after the pass in test mode");
+    set_test_mode(1'b0);
+
+    // Solve in place from the loaded words, which the writes in test mode must not have replaced
+    for (int lane = 0; lane < 4; lane++) release_lane(3, lane);
+    run_pass(3, 8000);
+    end_checks();
+  endtask
+
+  // Results that are the exact low halves of products, over 643 rows
+  task automatic directed_product_residual();
+    open_case("product_residual", 40000, 1'b0);
+    note("product_residual: every result the rounding error of one product, N 643");
+    for (int index = 0; index < pass_count; index++) run_pass(index, 30000);
+    end_checks();
+  endtask
+
+  // Core reset of four hclk cycles, with the host restarting its streams at the next pass
+  task automatic short_core_reset(int next);
+    logic [31:0] ignored;
+    logic error;
+    int attempts;
+    int asserted;
+    @(posedge clk);
+    #(clk_half * 0.7);
+    rst_n = 1'b0;
+    asserted = cycle;
+    jump_streams(next);
+    while (cycle < asserted + 12) @(posedge clk);
+    #(clk_half * 0.3);
+    rst_n = 1'b1;
+    note($sformatf("core reset of %0d cycles", cycle - asserted));
+    current_pass = next;
+    configure(next);
+    clear_status();
+    arm_gates(next, 1'b0);
+    attempts = 0;
+    do begin
+      start_cycle = cycle;
+      reg_access(1'b1, COMMAND, 32'd1, 2, ignored, error);
+      attempts++;
+    end while (error && attempts <= 8);
+    if (error) fail("COMMAND refused 8 times after a short core reset");
+  endtask
+
+  // Core resets in mid-run
+  task automatic directed_short_reset();
+    int limit;
+    open_case("short_reset", 60000, 1'b0);
+    set_traffic(0, 0, 100);
+    for (int step = 0; step < pass_count / 2; step++) begin
+      configure(2 * step);
+      start(2 * step);
+      limit = cycle + 8000;
+      while (mat_position[0] < pass_word(2 * step, P_MARK_BEAT) && cycle < limit) @(posedge clk);
+      note($sformatf("lane 0 at beat %0d of its pass", mat_position[0] - pass_word(2 * step, P_LANE_START)));
+      short_core_reset(2 * step + 1);
+      finish_started_pass(2 * step + 1, 20000);
+      reg_expect(ERROR, 32'd0, 32'h3, "ERROR after the pass behind a core reset");
+    end
+    end_checks();
+  endtask
+
+  // A run longer than 65,536 cycles, which carries into the upper half of the cycle counter
+  localparam int LONG_PAUSE = 66000;
+
+  task automatic directed_long_run();
+    logic [2:0] seen;
+    int cycles;
+    int columns;
+    int limit;
+    open_case("long_run", LONG_PAUSE + 20000, 1'b0);
+    mat_stop[0] = pass_word(0, P_MARK_BEAT);
+    configure(0);
+    start(0);
+    limit = cycle + 8000;
+    while (mat_position[0] < pass_word(0, P_MARK_BEAT) && cycle < limit) @(posedge clk);
+    note($sformatf("lane 0 paused for %0d cycles", LONG_PAUSE));
+    wait_cycles(LONG_PAUSE);
+    reg_expect(ERROR, 32'd0, '1, "no DEADLOCK during a long stream pause");
+    mat_stop[0] = mat_count[0];
+    wait_status(DONE, 1'b0, 20000, seen);
+    check_counters(0, cycles, columns);
+    if (cycles < LONG_PAUSE) fail($sformatf("CYCLES %0d for a run paused for %0d cycles", cycles, LONG_PAUSE));
+    finish_unload(0, seen, 4000);
+    wait_idle(400, "after the long run");
+    end_checks();
+  endtask
+
+  // Directed cases in turn
+  task automatic test_directed();
+    power_on();
+    directed_read_order();
+    directed_abort_write();
+    directed_abort_held();
+    directed_own_row();
+    directed_cross_lane();
+    directed_sum_register();
+    directed_short_tail();
+    directed_test_mode();
+    directed_short_reset();
+    directed_product_residual();
+    directed_long_run();
+  endtask
+
   // Run selection
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1101,6 +1511,7 @@ module neap_trsv_tb;
       "core_reset": test_core_reset();
       "ahb": test_ahb();
       "pass_boundary": test_pass_boundary();
+      "directed": test_directed();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_bench();

@@ -4,7 +4,7 @@
 
 module tb_matrix_source #(
   parameter int DEPTH = 32768,
-  parameter int WORDS = 4096
+  parameter int WORDS = 8192
 ) (
   input  logic         clk,
   input  int           cycle,

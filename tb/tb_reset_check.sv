@@ -1,4 +1,4 @@
-// Stream ports in core reset
+// Stream ports in core reset and test mode
 
 `timescale 1ns/1ps
 
@@ -6,6 +6,7 @@ module tb_reset_check (
   input  logic       clk,
   input  int         cycle,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic [3:0] mat_tready,
   input  logic       rhs_tready,
   input  logic       sol_tvalid
@@ -18,8 +19,8 @@ module tb_reset_check (
     checked++;
     if (mat_tready != '0 || rhs_tready || sol_tvalid) begin
       errors++;
-      $display("ERROR cycle %0d: %s: mat_tready %b rhs_tready %b sol_tvalid %b while rst_n is low",
-               cycle, when, mat_tready, rhs_tready, sol_tvalid);
+      $display("ERROR cycle %0d: %s: mat_tready %b rhs_tready %b sol_tvalid %b", cycle, when, mat_tready,
+               rhs_tready, sol_tvalid);
     end
   endfunction
 
@@ -31,6 +32,16 @@ module tb_reset_check (
 
   always @(posedge clk) begin
     if (!rst_n) check("edge in reset");
+  end
+
+  // Same in test mode, which also holds the ports low without a clock edge
+  always @(posedge test_mode) begin
+    #0.010;
+    if (test_mode) check("just after test_mode rises");
+  end
+
+  always @(posedge clk) begin
+    if (test_mode) check("edge in test mode");
   end
 
 endmodule
