@@ -42,7 +42,11 @@ ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(THREADS) threads"
-	-@$(MAKE) --no-print-directory -k -j 2 ci-function ci-trsv_lane
+	@# The function checks run beside the lane's flow, each make serial, because the
+	@# flow's own make calls list their stages in order and must not inherit -j.
+	-@$(MAKE) --no-print-directory -k ci-function & \
+	  $(MAKE) --no-print-directory -k ci-trsv_lane; \
+	  wait
 	-@$(MAKE) --no-print-directory -k ci-neap_trsv
 	-@$(MAKE) --no-print-directory -k ci-floorplan-check
 	@for step in $(CI_STEPS); do \
