@@ -209,3 +209,53 @@ um2, macros and lane blocks included.
      - 0
      - not reported
      - CI's own timing of ``route.odb``
+   * - route round 2, setup repair at global route and routed repair
+     - ``neap_trsv``
+     - GDS stopped at route
+     - -1.5
+     - -1.5
+     - +5.5
+     - 47,346 edges over derated capacity
+     - 0
+     - not reported
+     - ``route-top-2.rst``
+   * - route round 4, port buffers, test port trees, scan ports per lane
+     - ``neap_trsv``
+     - detailed route, stopped in repair
+     - -19.1 (before repair)
+     - -89.5
+     - -0.8 (before repair)
+     - 6.2% of the die over capacity
+     - 0
+     - not reported
+     - ``route-top-2.rst``
+   * - lane with test port trees, dont_touch
+     - ``trsv_lane``
+     - GDS and views
+     - +22.5
+     - 0
+     - +3.6
+     - not reported
+     - 0
+     - not reported
+     - ``signoff-lane-1.rst``
+   * - route round 6, inset pass-through stages
+     - ``neap_trsv``
+     - GDS with lanes merged
+     - +5.5
+     - 0
+     - +5.3
+     - 3.3% of the die over capacity
+     - 0
+     - not reported
+     - ``route-top-2.rst``, ``flat-timing-1.rst``
+   * - route round 7, a buffer each output port
+     - ``neap_trsv``
+     - detailed route, stopped unconverged
+     - --
+     - --
+     - --
+     - 3.5% of the die over capacity
+     - 386 after 13 iterations
+     - --
+     - ``route-top-2.rst``
