@@ -119,6 +119,16 @@ while it ran (``STA-0164``). Run 7 was stopped after 30 minutes of detailed
 routing with 386 to 466 shorts on M7 near the south edge still open after 13
 iterations, and its two changes were taken back, so the flow is that of run 6.
 
+CI's route of the same flow at 4 threads stalled the same way (220
+violations after 10 iterations), which shows the cause is not in run 7's
+changes. In CI's run, 180 of the violations are M7 shorts between
+``mat2_tlast`` and ``mat2_tready``. Both pins (x = 153.808 and 153.936 um)
+lie under the VSS M7 strap centred at x = 153.9 um, which runs the full die
+height, so both nets leave their pins sideways and meet on the track at
+x = 151.0 um. Run 6 routed clean only because its pins happened to miss the
+straps. The pin placement must keep each M7 strap's interval free on the
+north and south edges.
+
 Run 6, the routed top
 ---------------------
 
