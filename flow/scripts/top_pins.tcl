@@ -82,3 +82,27 @@ set_io_pin_constraint -pin_names $mrb_in -region right:${low}-${high}
 set_io_pin_constraint -pin_names $mrb_out -region left:${low}-${high}
 puts "Pins: [llength $mrb_in] mrb_in_* ports east, [llength $mrb_out] mrb_out_* ports west,\
   from $low to $high um"
+
+# Keep pins on the north and south edges off the M7 straps
+# A pin under a strap that runs to the die edge has to leave sideways, and two such
+# pins met on one track and left the router with 180 shorts it could not clear.
+set excluded 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7" } {
+        continue
+      }
+      set low [expr { [to_um [$sbox xMin]] - 0.1 }]
+      set high [expr { [to_um [$sbox xMax]] + 0.1 }]
+      foreach edge {bottom top} {
+        append ::env(PLACE_PINS_ARGS) " -exclude $edge:$low-$high"
+      }
+      incr excluded
+    }
+  }
+}
+puts "Pins: $excluded M7 strap intervals kept free on the north and south edges"
