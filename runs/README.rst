@@ -259,3 +259,43 @@ um2, macros and lane blocks included.
      - 386 after 13 iterations
      - --
      - ``route-top-2.rst``
+   * - sign-off, whole run 4, ``--record``
+     - ``trsv_lane``
+     - sign-off, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +4.7
+     - --
+     - 0
+     - 10,124 (cells)
+     - ``signoff-lane-1.rst``
+   * - sign-off, whole run of run 6
+     - ``neap_trsv``
+     - sign-off, stopped at session end
+     - +5.5
+     - 0
+     - +5.3
+     - --
+     - 0
+     - not reported
+     - ``signoff-top-1.rst``
+   * - flat timing of run 6 with the lane of ``44db761``
+     - both
+     - flat timing, SS and FF
+     - -15.8 (flat reference)
+     - -28.7
+     - +0.6
+     - --
+     - --
+     - --
+     - ``flat-timing-1.rst``
+   * - coverage and mutants, twelve runs
+     - both
+     - function checks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``coverage-1.rst``, ``mutants-2.rst``
