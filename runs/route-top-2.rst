@@ -126,8 +126,14 @@ changes. In CI's run, 180 of the violations are M7 shorts between
 lie under the VSS M7 strap centred at x = 153.9 um, which runs the full die
 height, so both nets leave their pins sideways and meet on the track at
 x = 151.0 um. Run 6 routed clean only because its pins happened to miss the
-straps. The pin placement must keep each M7 strap's interval free on the
-north and south edges.
+straps. The pin hook now keeps each M7 strap's interval free on the north and
+south edges (commit ``a3c148b``).
+
+Run 8, the flow of that commit at 12 threads, routed to 0 violations after
+its seventh iteration with no short on the stream pins, and read +4.0 ps of
+setup and -18.7 ps of hold on the extracted routes before the routed repair.
+The run was still in that repair when the session ended, so its final
+figures are not on record.
 
 Run 6, the routed top
 ---------------------
