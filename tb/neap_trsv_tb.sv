@@ -73,6 +73,17 @@ module neap_trsv_tb;
     hresetn = 1'b0;
   end
 
+  // Judge the design's assertions from the end of the first core reset
+  // The lanes take their reset from a register of the top, so a netlist that starts from
+  // a random state runs its lanes for one cycle before they are reset, and their usage
+  // assertions would judge that cycle.
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b0);
+    @(posedge rst_n);
+    $asserton(0, dut);
+  end
+
   logic [255:0] mat_tdata [4];
   logic [3:0]   mat_tvalid;
   logic [3:0]   mat_tlast;
