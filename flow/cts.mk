@@ -18,8 +18,10 @@ export SRAM_CLOCK_MIDDLE = 1
 endif
 
 # Input port registers of the top, clocked early in place of hold buffers
+# A lead of 40 ps put the first pass-through stage 122.7 ps before the latest register
+# of clk, over the 120 ps skew limit.
 ifeq ($(DESIGN_NAME),neap_trsv)
-export PORT_CLOCK_LEAD = 40
+export PORT_CLOCK_LEAD = 30
 endif
 export PORT_CLOCK_SKIP = clk hclk rst_n hresetn scan_en test_mode scan_in*
 

@@ -51,7 +51,12 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 export OUTPUT_PORT_BUFFER = BUFx6f_ASAP7_75t_R
 export OUTPUT_PORT_REACH = 40
+export INPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
+export PORT_TIES = 1
 export PLACE_DENSITY = 0.55
+
+# Test port trees over the whole die, with the four lanes' pins far apart
+export TEST_TREE_PAIRS = 1
 
 # Clock tree and routing
 include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk

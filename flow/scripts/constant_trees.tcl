@@ -71,7 +71,14 @@ proc build_tree { block source loads name } {
     set master [expr { $level == 0 ? $leaf_master : $trunk_master }]
     set span [expr { $level == 0 ? $::env(TEST_TREE_LEAF_SPAN) : $::env(TEST_TREE_TRUNK_SPAN) }]
     set groups [split_groups $items $fanout $span]
-    if { [llength $groups] == [llength $items] } {
+    if { [llength $groups] == [llength $items] && [info exists ::env(TEST_TREE_PAIRS)] } {
+      # Loads too far apart to share a buffer keep a leaf each, and the levels above
+      # pair them, so that no net spans the die. One buffer over all of them drove the
+      # four lanes' test_mode pins at 0.69 ns.
+      if { $level > 0 } {
+        set groups [split_groups $items 2 1e9]
+      }
+    } elseif { [llength $groups] == [llength $items] } {
       set groups [split_groups $items $fanout 1e9]
     }
     set next {}

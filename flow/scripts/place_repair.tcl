@@ -1,25 +1,64 @@
 # Setup repair before legalization
 
+# Give each constant output port a tie cell of its own
+# Synthesis ties the reserved bits of a port to one constant net. Behind a single driver
+# the 54 reserved sol_tdata bits read 2.1 ns of slew at the die edge, so each port gets
+# its own tie cell, which has no timing arc and loads only its own wire.
+proc net_driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set tied 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { ![info exists ::env(PORT_TIES)] || [$bterm getIoType] ne "OUTPUT" || $net == "NULL" } {
+    continue
+  }
+  set driver [net_driver_iterm $net]
+  if { $driver eq "" || ![string match "TIE*" [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  if { [llength [$net getBTerms]] + [llength [$net getITerms]] <= 2 } {
+    continue
+  }
+  set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "port_tie_$tied"]
+  set tie_net [odb::dbNet_create $block "port_tie_net_$tied"]
+  set box [$driver getBBox]
+  $tie setLocation [$box xMin] [$box yMin]
+  $tie setPlacementStatus PLACED
+  [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+  $bterm disconnect
+  $bterm connect $tie_net
+  incr tied
+}
+if { $tied > 0 } {
+  global_connect
+}
+puts "Ports: $tied constant output ports given a tie cell each"
+
 # Buffer far output ports next to their drivers
 # The top's output ports sit at the die edge, about 100 um of wire over a lane from their
 # registers in the spine, where no rows are. A register alone drove sol_tdata to 650 ps
 # of slew, and repair leaves port nets to the ports' own buffers.
 if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
-  set block [ord::get_db_block]
   set buffered 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if { [$bterm getIoType] ne "OUTPUT" || $net == "NULL" || [$bterm getSigType] ne "SIGNAL" } {
       continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver_iterm $net]
     set pins [$bterm getBPins]
     if { $driver eq "" || [llength $pins] == 0 } {
+      continue
+    }
+    if { [string match "TIE*" [[[$driver getInst] getMaster] getName]] } {
       continue
     }
     set driver_box [$driver getBBox]
@@ -32,10 +71,71 @@ if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
     }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(OUTPUT_PORT_BUFFER) \
       -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-      -buffer_name port_buffer
+      -buffer_name port_buffer -net_name port_buffer_net
     incr buffered
   }
   puts "Ports: $buffered output ports buffered next to their drivers"
+}
+
+# Buffer input ports that meet logic
+# Input ports are left unbuffered so that most of them reach their spine registers over
+# one M7 wire, and placement repair puts a buffer on the long ones. Later repairs may
+# take such a buffer out again, which left ahb_addr[0] on a gate at sign-off. An input
+# that drives a gate gets a buffer beside its nearest load, and every buffer that alone
+# separates a port from its logic is kept from later repairs.
+if { [info exists ::env(INPUT_PORT_BUFFER)] } {
+  set buffered 0
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if { [$bterm getIoType] ne "INPUT" || $net == "NULL" || [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set skipped 0
+    foreach pattern [concat $::env(PORT_CLOCK_SKIP) $::env(TEST_TREE_PORTS)] {
+      if { [string match $pattern $name] } {
+        set skipped 1
+      }
+    }
+    set pins [$bterm getBPins]
+    if { $skipped || [llength $pins] == 0 } {
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set nearest ""
+    set nearest_distance 1e12
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master getType] ne "CORE" || [$master isSequential] } {
+        continue
+      }
+      if { [regexp {^(BUF|HB)} [$master getName]] } {
+        lappend buffers [$iterm getInst]
+        continue
+      }
+      set load_box [$iterm getBBox]
+      set distance [expr { abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter]) }]
+      if { $distance < $nearest_distance } {
+        set nearest $load_box
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest ne "" } {
+      set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(INPUT_PORT_BUFFER) \
+        -location [list [ord::dbu_to_microns [$nearest xCenter]] [ord::dbu_to_microns [$nearest yCenter]]] \
+        -buffer_name input_buffer -net_name input_buffer_net]
+      set_dont_touch $buffer
+      incr buffered
+    } else {
+      foreach inst $buffers {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "Ports: $buffered input ports that meet logic buffered beside their loads, $kept port buffers kept"
 }
 
 # Rebuild the trees of the test ports
