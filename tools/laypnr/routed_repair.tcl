@@ -1,5 +1,8 @@
 # Repair on the routed top
 
+# Save the routed design before its repair
+write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
 # Repair setup, hold and slew on extracted parasitics
 # Global route leaves slew unrepaired in the top, and detailed routing moves the late
 # nets. The router's own repair extracts, repairs, routes again and undoes a round
