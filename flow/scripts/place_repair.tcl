@@ -79,13 +79,12 @@ if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
 
 # Buffer input ports that meet logic
 # Input ports are left unbuffered so that most of them reach their spine registers over
-# one M7 wire, and placement repair puts a buffer on the long ones. Later repairs may
-# take such a buffer out again, which left ahb_addr[0] on a gate at sign-off. An input
-# that drives a gate gets a buffer beside its nearest load, and every buffer that alone
-# separates a port from its logic is kept from later repairs.
+# one M7 wire, and placement repair puts a buffer on the long ones. An input that drives
+# a gate gets a buffer beside its nearest load, kept from later repairs. Setup repair
+# takes out no buffers in the top (SKIP_BUFFER_REMOVAL), since that left ahb_addr[0] on
+# a gate at sign-off.
 if { [info exists ::env(INPUT_PORT_BUFFER)] } {
   set buffered 0
-  set kept 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
@@ -105,14 +104,9 @@ if { [info exists ::env(INPUT_PORT_BUFFER)] } {
     set box [[lindex $pins 0] getBBox]
     set nearest ""
     set nearest_distance 1e12
-    set buffers {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { [$master getType] ne "CORE" || [$master isSequential] } {
-        continue
-      }
-      if { [regexp {^(BUF|HB)} [$master getName]] } {
-        lappend buffers [$iterm getInst]
+      if { [$master getType] ne "CORE" || [$master isSequential] || [regexp {^(BUF|HB)} [$master getName]] } {
         continue
       }
       set load_box [$iterm getBBox]
@@ -128,14 +122,9 @@ if { [info exists ::env(INPUT_PORT_BUFFER)] } {
         -buffer_name input_buffer -net_name input_buffer_net]
       set_dont_touch $buffer
       incr buffered
-    } else {
-      foreach inst $buffers {
-        set_dont_touch [get_cells [$inst getName]]
-        incr kept
-      }
     }
   }
-  puts "Ports: $buffered input ports that meet logic buffered beside their loads, $kept port buffers kept"
+  puts "Ports: $buffered input ports that meet logic buffered beside their loads"
 }
 
 # Rebuild the trees of the test ports
