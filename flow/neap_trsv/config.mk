@@ -53,7 +53,6 @@ export OUTPUT_PORT_BUFFER = BUFx6f_ASAP7_75t_R
 export OUTPUT_PORT_REACH = 40
 export INPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 export PORT_TIES = 1
-export SKIP_BUFFER_REMOVAL = 1
 export PLACE_DENSITY = 0.55
 
 # Test port trees over the whole die, with the four lanes' pins far apart

@@ -7,8 +7,7 @@ if { $::env(SKIP_INCREMENTAL_REPAIR) && [info exists ::env(GRT_SETUP_MARGIN)] } 
   estimate_parasitics -global_routing
   report_worst_slack -max
   global_route -start_incremental
-  set removal [expr { [env_var_equals SKIP_BUFFER_REMOVAL 1] ? "-skip_buffer_removal" : "" }]
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 {*}$removal
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt

@@ -80,11 +80,13 @@ if { [info exists ::env(OUTPUT_PORT_BUFFER)] } {
 # Buffer input ports that meet logic
 # Input ports are left unbuffered so that most of them reach their spine registers over
 # one M7 wire, and placement repair puts a buffer on the long ones. An input that drives
-# a gate gets a buffer beside its nearest load, kept from later repairs. Setup repair
-# takes out no buffers in the top (SKIP_BUFFER_REMOVAL), since that left ahb_addr[0] on
-# a gate at sign-off.
+# a gate gets a buffer beside its nearest load, kept from later repairs. A port net that
+# feeds buffers alone is kept as it is, so that repair may size those buffers but not
+# take them out, as it did at ahb_addr[0] before sign-off. Barring buffer removal in the
+# whole top instead left 134 ps of setup behind hold buffers on the scan_in paths.
 if { [info exists ::env(INPUT_PORT_BUFFER)] } {
   set buffered 0
+  set kept 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
@@ -104,9 +106,16 @@ if { [info exists ::env(INPUT_PORT_BUFFER)] } {
     set box [[lindex $pins 0] getBBox]
     set nearest ""
     set nearest_distance 1e12
+    set buffers 0
+    set others 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { [$master getType] ne "CORE" || [$master isSequential] || [regexp {^(BUF|HB)} [$master getName]] } {
+      if { [$master getType] ne "CORE" || [$master isSequential] } {
+        incr others
+        continue
+      }
+      if { [regexp {^(BUF|HB)} [$master getName]] } {
+        incr buffers
         continue
       }
       set load_box [$iterm getBBox]
@@ -122,9 +131,13 @@ if { [info exists ::env(INPUT_PORT_BUFFER)] } {
         -buffer_name input_buffer -net_name input_buffer_net]
       set_dont_touch $buffer
       incr buffered
+    } elseif { $buffers > 0 && $others == 0 } {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
     }
   }
-  puts "Ports: $buffered input ports that meet logic buffered beside their loads"
+  puts "Ports: $buffered input ports that meet logic buffered beside their loads,\
+    $kept port nets with buffers alone kept"
 }
 
 # Rebuild the trees of the test ports
