@@ -195,9 +195,13 @@ scan bits 16 to 31                 north    80 to 85 each side of the centre
 =================================  =======  =====================================
 
 The south and north pins sit over the lanes, so they are on M7 and their wires
-run north or south on M7 to the spine. Input ports get no buffer, because
-every input path ends on a register in the spine, and far output ports get
-one beside their driver (see below). The lane has all of its ports on
+run north or south on M7 to the spine. Input ports get no buffer of the
+flow's own, because most input paths end on a register in the spine. An input
+that drives a gate gets a buffer beside its nearest load, and a port net that
+feeds buffers alone is kept from later repair, so that every port meets a
+buffer or a register. Far output ports get a buffer beside their driver (see
+below), and each constant output bit (the reserved bits of ``sol_tdata``) a
+tie cell of its own. The lane has all of its ports on
 its north edge in the 100 at its east end, on M5. In the top these stretches
 face the spine near the die centre in all four lanes.
 
@@ -244,9 +248,10 @@ pitch) and M6 straps (0.288 wide, 5.4 pitch). The M6 straps are the lane's
 supply pins. Over each macro a grid of M5 straps at 2.16 joins the macro's
 horizontal M4 supply pins to the M6 straps.
 
-The top grid adds M7 (0.544 wide, 10.8 pitch), M8 and M9 (1.6 wide, 21.6
+The top grid adds M7 (0.544 wide, 10.8 pitch), M8 and M9 (1.6 wide, 7.2
 pitch, 1.0 spacing) over the whole die, with the M9 straps as the top's
-supply pins. Over each lane only the M6-to-M7 vias are made, so the top reaches
+supply pins. At a 21.6 pitch on M8 and M9 the store macros, which draw their
+supply through the spine, saw 3.01% of static drop on VDD. Over each lane only the M6-to-M7 vias are made, so the top reaches
 the lane pins from M7. The store macros get the same M5 grid as the lane
 macros, and the top's own cells get M1, M2, M5 and M6 as in the lane. The vias
 from M6 to M7 and from M7 to M8 use a cut pitch of 0.078, and those from M8 to
@@ -311,8 +316,9 @@ corner. Inputs may change right at the mean clock arrival
 (``set_input_delay -min 0``), and in a tree that deep, 5% OCV alone asks for
 30 to 100 ps of hold padding on each input bit. Leaf clusters in which at
 least half of the registers sit behind an input port are therefore moved to
-a tap ``PORT_CLOCK_LEAD`` (40 ps at the fast corner) earlier, which the port
-budgets leave room for.
+a tap ``PORT_CLOCK_LEAD`` (30 ps at the fast corner) earlier, which the port
+budgets leave room for. A lead of 40 ps put the first pass-through stage
+122.7 ps before the latest register, over the 120 ps skew limit.
 
 Hold is repaired with a margin of 10 ps on the 5 ps hold uncertainty, so the
 routed lane already meets the 10 ps uncertainty of the B0 revision. The routed
