@@ -22,6 +22,9 @@ ifneq ($(ROUTED_REPAIR_HOOK),)
 export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 5
+# Three rounds at no slew margin left 78 pins over 160 ps at sign-off (run 11).
+export ROUTED_REPAIR_ROUNDS = 5
+export ROUTED_SLEW_MARGIN = 15
 endif
 endif
 

@@ -56,7 +56,10 @@ export PORT_TIES = 1
 export PLACE_DENSITY = 0.55
 
 # Test port trees over the whole die, with the four lanes' pins far apart
+# A lane's scan_en pin carries 17.8 fF and allows 115 ps, more than a BUFx4f leaf drives.
 export TEST_TREE_PAIRS = 1
+export TEST_TREE_BLOCK_LEAF = BUFx12f_ASAP7_75t_R
+export TEST_TREE_TRUNK_SPAN = 90
 
 # Clock tree and routing
 include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk

@@ -87,7 +87,16 @@ proc build_tree { block source loads name } {
       set ys [lmap item $group { lindex $item 2 }]
       set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
       set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-      set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_$count"]
+      # A block's pin loads the tree with its own wire, so its leaf is a trunk buffer
+      set group_master $master
+      if { $level == 0 && [info exists ::env(TEST_TREE_BLOCK_LEAF)] } {
+        foreach item $group {
+          if { [[[[lindex $item 0] getInst] getMaster] getType] eq "BLOCK" } {
+            set group_master [[ord::get_db] findMaster $::env(TEST_TREE_BLOCK_LEAF)]
+          }
+        }
+      }
+      set buffer [odb::dbInst_create $block $group_master "${name}_tree_${level}_$count"]
       set net [odb::dbNet_create $block "${name}_tree_net_${level}_$count"]
       $buffer setLocation [to_dbu $x] [to_dbu $y]
       $buffer setPlacementStatus PLACED

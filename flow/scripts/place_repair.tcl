@@ -15,27 +15,49 @@ proc net_driver_iterm { net } {
 
 set block [ord::get_db_block]
 set tied 0
+set shared {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { ![info exists ::env(PORT_TIES)] || [$bterm getIoType] ne "OUTPUT" || $net == "NULL" } {
     continue
   }
   set driver [net_driver_iterm $net]
-  if { $driver eq "" || ![string match "TIE*" [[[$driver getInst] getMaster] getName]] } {
-    continue
+  if { $driver ne "" && [string match "TIE*" [[[$driver getInst] getMaster] getName]] && \
+         [llength [$net getBTerms]] > 1 && [lsearch $shared $net] < 0 } {
+    lappend shared $net
   }
-  if { [llength [$net getBTerms]] + [llength [$net getITerms]] <= 2 } {
-    continue
-  }
-  set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "port_tie_$tied"]
-  set tie_net [odb::dbNet_create $block "port_tie_net_$tied"]
+}
+
+# Move every port off the shared net, and take out its tie cell when nothing is left
+# A net that kept one port under another port's name was written to the netlist and
+# the parasitics under different names. Each tie goes level with its pin, across from
+# the old driver, since ties left at one spot drove wires along the whole die edge.
+foreach net $shared {
+  set driver [net_driver_iterm $net]
+  set master [[$driver getInst] getMaster]
   set box [$driver getBBox]
-  $tie setLocation [$box xMin] [$box yMin]
-  $tie setPlacementStatus PLACED
-  [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
-  $bterm disconnect
-  $bterm connect $tie_net
-  incr tied
+  set die [$block getDieArea]
+  foreach bterm [$net getBTerms] {
+    set tie [odb::dbInst_create $block $master "port_tie_$tied"]
+    set tie_net [odb::dbNet_create $block "port_tie_net_$tied"]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    if { [$pin yMin] <= [$die yMin] || [$pin yMax] >= [$die yMax] } {
+      $tie setLocation [$pin xMin] [$box yMin]
+    } else {
+      $tie setLocation [$box xMin] [$pin yMin]
+    }
+    $tie setPlacementStatus PLACED
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    $bterm disconnect
+    $bterm connect $tie_net
+    incr tied
+  }
+  if { [llength [$net getITerms]] == 1 } {
+    set inst [$driver getInst]
+    $driver disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
 }
 if { $tied > 0 } {
   global_connect
