@@ -10,7 +10,8 @@ write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PLATFORM_DIR)/setRC.tcl
-repair_routed_timing -rounds 3 \
+repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) \
+  -design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)] \
   -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
