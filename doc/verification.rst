@@ -90,7 +90,10 @@ every stream has sent or taken all its beats.
 The RTL asserts the 64-cycle latency budget of *Specification*, section
 "Latency budget", on every row, in the lane (``LANE_LATENCY_MAX``) and at the
 top (``TOP_LATENCY_MAX``), along with its own usage rules. A failed assertion
-fails the run.
+fails the run. The testbench turns the assertions on at the first release of
+``rst_n``. The lanes take their reset from a register of the top, so a top
+netlist that starts from a random state runs its lanes for one cycle before
+they are reset, and that cycle is not judged.
 
 Runs
 ====
