@@ -274,6 +274,13 @@ strap collecting about 60 uA between M6 straps about 0.3 mV, under 1 mV in
 all against the 7 mV share. These are estimates from the grid sizes. The
 sign-off ir check, with the real power, is the measurement.
 
+The top is fed from supply bumps on a 43.2 um grid, VDD and VSS alternating
+as on a checkerboard. Each bump has a 16 um pad, which lands on every M9 strap
+of its rail under it (three straps at the 7.2 pitch), and the sign-off
+settings feed each such strap at three points under the pad.
+``scripts/bump_sources.tcl`` writes these points into
+``signoff/neap_trsv.power.toml``.
+
 Clock tree
 ----------
 
