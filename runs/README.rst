@@ -299,3 +299,23 @@ um2, macros and lane blocks included.
      - --
      - --
      - ``coverage-1.rst``, ``mutants-2.rst``
+   * - route run 11, port ties and buffers, test trees in pairs, lead 30 ps, M8 and M9 at 7.2 um
+     - ``neap_trsv``
+     - GDS with lanes merged
+     - +6.95
+     - 0
+     - +5.39
+     - 3.4% of the die over capacity
+     - 0
+     - not reported
+     - ``route-top-3.rst``
+   * - local CI run of commit ``3053ad6``, 4 threads
+     - both
+     - every CI step (24 of 24)
+     - +11.2 (top, CI's own timing)
+     - --
+     - +5.4 (top)
+     - --
+     - 0 (both levels)
+     - --
+     - ``route-top-3.rst``
