@@ -36,7 +36,7 @@ run    change                                          stage reached    result
        buffers                                         (stopped)        ps on scan_in
 11     port nets that feed buffers alone frozen, so    GDS              see below
        that repair may size those buffers
-12     ties level with their pins, BUFx12f leaves at   see below        see below
+12     ties level with their pins, BUFx12f leaves at   GDS              see below
        block pins, trunk span 90 um, five routed
        repair rounds with a 15% slew margin
 =====  ==============================================  ===============  ==============
@@ -107,3 +107,51 @@ the paths across the lane pins and the register skew (57.5 ps at SS over
   levels, which lies earlier than the top's own, and the port lead is now
   10 ps smaller. The top's own timing, which the sign-off command shares,
   meets hold there by 5.4 ps.
+
+Run 12
+------
+
+Run 12 (flow of commit ``dd56682``) ran in a worktree with its own build
+folder, beside the sign-off checks of run 11. From its logs::
+
+    tree: worst slack max 3.25, min 10.00
+    global route: 35167 tracks over the adjusted capacity, 3.5% of the die above 100%
+    global route repair: -471.6 ps to -41.1 ps
+    detailed route: 0 violations
+    Routed: setup slack 2.828, total 0.000, hold slack -10.136, pins at or over limits 2244
+    Round 5 kept: setup slack 7.296, total 0.000, hold slack 5.109, pins at or over limits 1278
+
+The log names no round 4, and round 6 was undone. From its
+``6_final_timing.rpt``::
+
+    setup slow: worst 6.71 ps, total 0.00 ps
+    hold slow: worst 5.79 ps, total 0.00 ps
+    setup fast: worst 174.56 ps, total 0.00 ps
+    hold fast: worst 5.20 ps, total 0.00 ps
+    registers of clk at slow: 10367, latency 527.6 to 622.7 ps, mean 598.7 ps, skew 95.1 ps
+    registers of clk at fast: 10367, latency 280.2 to 338.4 ps, mean 318.1 ps, skew 58.2 ps
+
+``make check-targets TARGET_LEVELS=neap_trsv`` and ``make check-floorplan
+CHECK_LEVELS=neap_trsv`` on run 12 passed 4 of 4 and 20 of 20::
+
+    PASS slvt_share: 7265 of 56676 cells SLVT, 12.82% against 28.0%
+    PASS hold_area: 2535 hold cells, 163.4 um2, 1.86% of cell area against 7.0%
+    PASS pass_stage_one: 552 paths, longest 199.8 ps from pin to register against 320 ps, worst slack 6.8 ps
+    PASS pass_stage_two: 552 paths, longest 195.7 ps from register to pin against 240 ps, worst slack 75.9 ps
+
+==================================  =================  =================
+figure                              run 11             run 12
+==================================  =================  =================
+setup WNS at SS                     +6.95 ps           +6.71 ps
+hold WNS at FF / SS                 +5.39 / +5.76 ps   +5.20 / +5.79 ps
+register skew at SS / FF            55.6 / 35.0 ps     95.1 / 58.2 ps
+pins over 160 ps at SS (sign-off)   78                 25
+router violations                   0                  0
+==================================  =================  =================
+
+The skew of run 12 is larger than that of run 11, from the first entry flag
+of a stream slice (527.6 ps) to that slice's data registers, and still inside
+the 120 ps limit. The sign-off run on run 12 is in ``signoff-top-2.rst``, and
+its flat timing in ``flat-timing-2.rst``. The top's timing views of run 12
+(``make views-top``) were written one corner a session, and its LEF beside
+them.
