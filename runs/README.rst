@@ -319,3 +319,23 @@ um2, macros and lane blocks included.
      - 0 (both levels)
      - --
      - ``route-top-3.rst``
+   * - route run 12, ties level with their pins, BUFx12f leaves at lane pins, five routed repair rounds
+     - ``neap_trsv``
+     - GDS with lanes merged
+     - +6.71
+     - 0
+     - +5.20
+     - 3.5% of the die over capacity
+     - 0
+     - not reported
+     - ``route-top-3.rst``, ``flat-timing-2.rst``
+   * - sign-off, whole run of run 12, ``--record``
+     - ``neap_trsv``
+     - sign-off, stopped in its DRC deck and mutants
+     - +8.1
+     - 0
+     - +5.9
+     - --
+     - not judged
+     - not reported
+     - ``signoff-top-2.rst``
