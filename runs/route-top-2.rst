@@ -26,7 +26,7 @@ Setup repair alone (``repair_timing -setup``) on the same routes took the
 worst slack from -381.5 to -71.0 ps without that buffering, and every end
 left was a port path. The global route hook now runs it with a margin of
 10 ps (``GRT_SETUP_MARGIN``), and after detailed routing the router's own
-repair on extracted routes (``tools/laypnr/routed_repair.tcl``) repairs setup,
+repair on extracted routes (the routed repair hook in ``tools/``) repairs setup,
 hold and slew, routes again and keeps a round only if it wins.
 
 ==========================================  =========  =========  ===========
