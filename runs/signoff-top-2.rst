@@ -25,25 +25,25 @@ gatesim                   PASS: 24 of 24 items, the synthesized and the final
                           netlist from three random starts and all ones
 electrical                OPEN: 25 pins over 160 ps at SS, listed
 ir                        OPEN: 2.30% on VDD, listed; VSS passes at 1.38%
-drc, mutants              not finished: the run was stopped at the end of the
-                          session, with the deck through 123 of 292 windows
-clocks, exceptions, sdc,  not reached in this run; NOTE_REST
-constrained, levels,
+drc, mutants              not finished when the session ended: the deck was
+                          through 212 of 292 windows at 01:46
+clocks, exceptions, sdc,  not reached; a run of these checks alone (``--only``)
+constrained, levels,      was started beside it and had not finished either
 goals, faults, record
 ========================  ==========================================================
 
 The run took 86 minutes to reach gate-level simulation, beside other jobs on
-the machine, and the DRC deck then ran at about two windows a minute, so the
+the machine, and the DRC deck then ran at two to four windows a minute, so the
 verdict, the record of the top's figures in ``runs/signoff.csv`` and the
 mutant count of this run are not on record. The last whole mutant run of the
 top is ``mutants-2.rst`` (25 of 30).
 
-The DRC windows that had finished hold markers of five rules that the lane's
-passing run does not show: ``V7.M8.AUX.2`` (58,495) and ``V6.M7.AUX.2``
-(14,356), the rules that a via be exactly as wide as the metal above it,
-which the via arrays under the wide M7 and M8 straps break as the lane's M6
-straps break ``V5.M6.AUX.2``, and ``LIG.LISD.S.7`` (104), ``M5.W.5`` (52)
-and ``M6.W.5`` (14). Whether the command counts these as stock rules was not
+The 212 DRC windows that had finished hold markers of five rules that the
+lane's passing run does not show: ``V7.M8.AUX.2`` (98,878) and
+``V6.M7.AUX.2`` (25,405), the rules that a via be exactly as wide as the
+metal above it, which the via arrays under the wide M7 and M8 straps break as
+the lane's M6 straps break ``V5.M6.AUX.2``, and ``LIG.LISD.S.7`` (482),
+``M5.W.5`` (72) and ``M6.W.5`` (14). Whether the command counts these as stock rules was not
 reached.
 
 Misses
