@@ -1,6 +1,7 @@
 # Place-and-route bindings: the router runs the OpenROAD flow scripts and the layout hooks
 
 PNR_EXE := /usr/local/bin/laypnr
+# Threads of plain scripts; the layout stages pin their own count (flow/common.mk)
 PNR_THREADS ?= $(THREADS)
 
 # Clock tree: slew under the 70 ps limit, and a bound on the skew that the tree
@@ -18,7 +19,6 @@ PNR_ROUTE_HOOKS := tools/laypnr/routed_repair.tcl
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   YOSYS_EXE=$(shell command -v yosys) \
-  PNR_THREADS=$(PNR_THREADS) \
   CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # A plain script in a fresh session
