@@ -7,8 +7,11 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # Threads
-PNR_THREADS ?= 4
-export NUM_CORES = $(PNR_THREADS)
+# Placement and routing come out differently at another thread count: the top met setup
+# by 6.7 ps at 8 threads and missed it by 0.5 ps at 4 from the same flow. Each level pins
+# its count in its own configuration, so that every run of a level, CI's too, repeats
+# the same layout whatever THREADS the make call is given.
+export NUM_CORES = $(LAYOUT_THREADS)
 
 # Netlist and constraints from synthesis
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)

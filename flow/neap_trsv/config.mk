@@ -2,6 +2,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# Layout threads, fixed (see common.mk)
+LAYOUT_THREADS = 8
+
 export DESIGN_NAME = neap_trsv
 export DESIGN_NICKNAME = neap_trsv
 SRAM_MASTERS = fakeram_256x64

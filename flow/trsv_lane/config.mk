@@ -2,6 +2,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# Layout threads, fixed (see common.mk)
+LAYOUT_THREADS = 4
+
 export DESIGN_NAME = trsv_lane
 export DESIGN_NICKNAME = trsv_lane
 SRAM_MASTERS = fakeram_256x64 fakeram7_256x32 fakeram7_128x64
