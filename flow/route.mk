@@ -13,17 +13,21 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Setup alone is repaired there instead, with a margin for detailed routing.
 ifeq ($(DESIGN_NAME),neap_trsv)
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_SETUP_MARGIN = 10
+export GRT_SETUP_MARGIN = 15
 endif
 
 # Repair on the extracted routes of the top, in the router's own hook
 ifeq ($(DESIGN_NAME),neap_trsv)
 ifneq ($(ROUTED_REPAIR_HOOK),)
 export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
-export ROUTED_SETUP_MARGIN = 5
-export ROUTED_HOLD_MARGIN = 5
-# Three rounds at no slew margin left 78 pins over 160 ps at sign-off (run 11).
-export ROUTED_REPAIR_ROUNDS = 5
+# Margins in ps. At 5 ps, run 12 kept 8.1 ps of setup and 3.7 ps of hold at sign-off, and
+# the same flow at another thread count missed setup by 0.5 ps.
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 8
+# The slew margin is a percentage of each limit. Three rounds at no margin left 78 pins
+# over 160 ps at sign-off (run 11); five rounds at 15% left 25 (run 12), and the repair
+# ended for want of rounds, each of which took one to three minutes.
+export ROUTED_REPAIR_ROUNDS = 12
 export ROUTED_SLEW_MARGIN = 15
 endif
 endif

@@ -64,6 +64,32 @@ if { $tied > 0 } {
 }
 puts "Ports: $tied constant output ports given a tie cell each"
 
+# Buffer the far constant ports behind their ties
+# A tie in the spine drove sol_tdata[223] over a lane to the south edge, about 31 fF of
+# wire, at 176 ps of slew at every corner, where the limit is 160.
+if { $tied > 0 && [info exists ::env(OUTPUT_PORT_BUFFER)] } {
+  set buffered 0
+  for { set index 0 } { $index < $tied } { incr index } {
+    set tie_net [$block findNet "port_tie_net_$index"]
+    if { $tie_net == "NULL" } {
+      continue
+    }
+    set driver [net_driver_iterm $tie_net]
+    set tie_box [[$driver getInst] getBBox]
+    set pin [[lindex [[lindex [$tie_net getBTerms] 0] getBPins] 0] getBBox]
+    set distance [expr { abs([$pin xCenter] - [$tie_box xCenter]) + \
+      abs([$pin yCenter] - [$tie_box yCenter]) }]
+    if { $distance < [ord::microns_to_dbu $::env(OUTPUT_PORT_REACH)] } {
+      continue
+    }
+    insert_buffer -net [get_nets [$tie_net getName]] -buffer_cell $::env(OUTPUT_PORT_BUFFER) \
+      -location [list [ord::dbu_to_microns [$tie_box xCenter]] [ord::dbu_to_microns [$tie_box yCenter]]] \
+      -buffer_name port_tie_buffer -net_name port_tie_buffer_net
+    incr buffered
+  }
+  puts "Ports: $buffered constant output ports buffered behind their ties"
+}
+
 # Buffer far output ports next to their drivers
 # The top's output ports sit at the die edge, about 100 um of wire over a lane from their
 # registers in the spine, where no rows are. A register alone drove sol_tdata to 650 ps
