@@ -40,7 +40,7 @@ $(1)_FLOW = $$(PNR_FLOW) DESIGN_CONFIG=$(abspath flow/$(2)/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/$(2)/flow) \
   FLOW_NETLIST=$(abspath $(3)) FLOW_SDC=$(abspath $(4)) $(6)
 
-$(BUILD)/$(2)/keys/floorplan.key: FORCE
+$(BUILD)/$(2)/keys/floorplan.key: FORCE $(3)
 	$$(call update_key,$(3) $(4) $(COMMON_SCRIPTS) flow/$(2)/config.mk \
 	  $(FLOW_SCRIPT_DIR)/scan_replace.tcl $(FLOW_SCRIPT_DIR)/check_supplies.tcl \
 	  $(FLOW_SCRIPT_DIR)/$(1)_macros.tcl $(FLOW_SCRIPT_DIR)/$(1)_pdn.tcl \
