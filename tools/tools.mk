@@ -3,6 +3,7 @@
 include tools/sim.mk
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/pnr_eco.mk
 -include tools/equiv.mk
 
 # Tools that the flow needs on PATH
