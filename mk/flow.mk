@@ -12,6 +12,7 @@ TOP_DIR := $(BUILD)/neap_trsv
 LANE_VIEWS := $(LANE_DIR)/abstract
 FLOW_SCRIPT_DIR := flow/scripts
 COMMON_SCRIPTS := flow/common.mk $(FLOW_SCRIPT_DIR)/layout_util.tcl
+include flow/eco.mk
 
 .PHONY: FORCE
 FORCE:
@@ -54,6 +55,8 @@ $(BUILD)/$(2)/keys/cts.key: FORCE
 	$$(call update_key,flow/cts.mk tools/pnr.mk $(FLOW_SCRIPT_DIR)/cts_pre.tcl $(FLOW_SCRIPT_DIR)/cts_post.tcl,)
 $(BUILD)/$(2)/keys/route.key: FORCE
 	$$(call update_key,flow/route.mk $(FLOW_SCRIPT_DIR)/grt_pre.tcl $(FLOW_SCRIPT_DIR)/grt_post.tcl $(PNR_ROUTE_HOOKS),)
+$(BUILD)/$(2)/keys/eco.key: FORCE
+	$$(call update_key,$(FLOW_SCRIPT_DIR)/eco_route.tcl flow/eco.mk $(PNR_ECO_HOOKS),$$(ECO_$(1)))
 $(BUILD)/$(2)/keys/final.key: FORCE
 	$$(call update_key,$(FLOW_SCRIPT_DIR)/final_timing.tcl $(FLOW_SCRIPT_DIR)/final_layers.tcl,)
 
@@ -77,7 +80,13 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/grt.odb
 	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call save_stage,$$($(1)_RESULTS)/5_route.odb,$(BUILD)/$(2)/route)
 
-$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/route.odb $(BUILD)/$(2)/keys/final.key
+# Post-route ECO on the saved routed database, where the level has one; else a copy
+$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/route.odb $(BUILD)/$(2)/keys/eco.key
+	$$(if $$(ECO_$(1)),$$($(1)_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT_DIR)/eco_route.tcl) \
+	  ECO_INPUT=$(abspath $(BUILD)/$(2)/route.odb) $$(ECO_SETTINGS) $$(PNR_ECO_VARS) RUN_LOG_NAME_STEM=5_4_eco,cp $(BUILD)/$(2)/route.odb $$($(1)_RESULTS)/5_route.odb)
+	$$(call save_stage,$$($(1)_RESULTS)/5_route.odb,$(BUILD)/$(2)/eco)
+
+$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/eco.odb $(BUILD)/$(2)/keys/final.key
 	$$($(1)_FLOW) PRE_FINAL_REPORT_TCL=$(abspath $(FLOW_SCRIPT_DIR)/final_layers.tcl) do-finish do-gds
 	$$(call save_stage,$$($(1)_RESULTS)/6_final.odb,$(BUILD)/$(2)/final)
 	cp $$($(1)_RESULTS)/6_final.gds $$@
@@ -95,12 +104,13 @@ b0-estimate-$(1): $(BUILD)/$(2)/final.gds
 	  || { tail -n 20 $(BUILD)/$(2)/b0_estimate.log; exit 1; }
 	grep '^B0 estimate' $(BUILD)/$(2)/b0_estimate.log
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) gds-$(1)
 floorplan-$(1): $(BUILD)/$(2)/floorplan.odb
 place-$(1): $(BUILD)/$(2)/place.odb
 cts-$(1): $(BUILD)/$(2)/cts.odb
 grt-$(1): $(BUILD)/$(2)/grt.odb
 route-$(1): $(BUILD)/$(2)/route.odb
+eco-$(1): $(BUILD)/$(2)/eco.odb
 gds-$(1): $(BUILD)/$(2)/final.gds
 endef
 
