@@ -7,7 +7,7 @@ CI_RESULTS := $(CI)/results.txt
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Every step, in the order that it runs. A step without a result at the end did not run.
-CI_LEVEL_STEPS := synth floorplan place cts route router-drc setup-slack hold-slack equiv early
+CI_LEVEL_STEPS := synth floorplan place cts route eco router-drc setup-slack hold-slack equiv early
 CI_STEPS := function-trsv_lane function-neap_trsv \
   $(addprefix trsv_lane-,$(CI_LEVEL_STEPS)) views-trsv_lane \
   $(addprefix neap_trsv-,$(CI_LEVEL_STEPS)) floorplan-check
@@ -35,7 +35,7 @@ define ci_figure
 endef
 
 # Newest saved layout stage of a level
-ci_last_stage = $(firstword $(foreach stage,final route cts place floorplan,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
+ci_last_stage = $(firstword $(foreach stage,final eco route cts place floorplan,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
 
 .PHONY: ci ci-function ci-trsv_lane ci-neap_trsv ci-floorplan-check
 ci:
@@ -77,7 +77,9 @@ ci-$(1)-layout:
 	$$(call ci_step,$(1)-place,$$(MAKE) --no-print-directory place-$(2))
 	$$(call ci_step,$(1)-cts,$$(MAKE) --no-print-directory cts-$(2))
 	$$(call ci_step,$(1)-route,$$(MAKE) --no-print-directory route-$(2))
-	@grep -c 'violation type' $$(BUILD)/$(1)/flow/reports/asap7/$(1)/base/5_route_drc.rpt > $$(CI)/$(1)-router-drc.figure || true
+	$$(call ci_step,$(1)-eco,$$(MAKE) --no-print-directory eco-$(2))
+	@grep -c 'violation type' $$(firstword $$(wildcard $$(BUILD)/$(1)/flow/reports/asap7/$(1)/base/5_4_eco_drc.rpt) \
+	  $$(BUILD)/$(1)/flow/reports/asap7/$(1)/base/5_route_drc.rpt) > $$(CI)/$(1)-router-drc.figure || true
 	$$(call ci_figure,$(1)-router-drc,ci.$(1).router_drc,$$(CI)/$(1)-router-drc.figure,v == 0)
 
 # The early sign-off run takes the placed design, which holds the taps and
@@ -114,7 +116,7 @@ ci_level_libs = $(foreach macro,$(if $(filter trsv_lane,$(1)),$(LANE_MACROS),$(T
 
 define ci_layout_timing
 	@rm -f $(CI)/$(1)-$(3)-$(4).figure
-	@if [ -z "$(filter $(if $(filter max,$(4)),place) cts route final,$(2))" ]; then \
+	@if [ -z "$(filter $(if $(filter max,$(4)),place) cts route eco final,$(2))" ]; then \
 	  echo "ci: $(1) has no layout stage to time $(4) paths on ($(or $(2),none))"; \
 	else echo "ci: timing $(1) $(2) at the $(3) corner"; \
 	  CHECK_LIBS="$(call ci_corner_libs,$(if $(filter slow,$(3)),SS,FF)) $(call ci_level_libs,$(1),$(3))" \
@@ -130,15 +132,15 @@ foreach lib $$::env(CHECK_LIBS) {
 }
 read_db $$::env(CHECK_DATABASE)
 set stage $$::env(CHECK_STAGE)
-if {$$stage in {cts route final}} {
+if {$$stage in {cts route eco final}} {
   set ::clock_tree_built 1
 }
 read_sdc $$::env(CHECK_SDC)
-if {$$stage in {cts route final}} {
+if {$$stage in {cts route eco final}} {
   set_propagated_clock [all_clocks]
 }
 source $$::env(CHECK_PLATFORM)/setRC.tcl
-if {$$stage in {route final}} {
+if {$$stage in {route eco final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $$::env(CHECK_PLATFORM)/rcx_patterns.rules
   write_spef $$::env(CHECK_FIGURE).spef
