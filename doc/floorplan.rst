@@ -26,6 +26,7 @@ Target                      Result
 ``make cts-lane``           ``build/trsv_lane/cts.odb`` and ``.def``
 ``make grt-lane``           ``build/trsv_lane/grt.odb`` and ``.def``
 ``make route-lane``         ``build/trsv_lane/route.odb`` and ``.def``
+``make eco-lane``           ``build/trsv_lane/eco.odb`` and ``.def``
 ``make gds-lane``           ``build/trsv_lane/final.gds``
 ``make abstract-lane``      ``build/trsv_lane/abstract/`` (LEF, Liberty)
 ``make b0-estimate``        the B0 estimate of both routed levels
@@ -236,9 +237,25 @@ The top skips the flow's repair at global route. That repair buffers every
 net that runs into or over a block for sharper edges, which no limit asks for,
 and at the top it added 23,618 buffers on 21,479 nets and a quarter more
 overflow. The global route hook repairs setup alone instead, with a margin of
-10 ps, and after detailed routing the router's own repair times the extracted
+15 ps, and after detailed routing the router's own repair times the extracted
 routes, repairs setup, hold and slew, routes again and undoes a round that
-loses (``runs/route-top-2.rst``).
+loses, in up to twelve rounds with 10 ps of setup and 8 ps of hold margin and
+15% of slew margin (``runs/route-top-2.rst``, ``runs/route-top-4.rst``).
+
+Post-route ECO
+--------------
+
+The top has an ECO stage between routing and the final stage
+(``make eco-top``, ``flow/scripts/eco_route.tcl``). It reads the saved
+routed database and times it on its extracted wires with the project's
+constraints, so that the port budgets count from the routed tree as in
+sign-off. The nets over the slew limit less 8% that earlier steps kept from
+repair (port nets that feed buffers alone, the test trees) are opened for the
+ECO, and the router's routed repair mends slew, then hold to 6 ps and setup
+to 5 ps, and routes the changed nets again on the routed wires, in up to
+eight rounds; fillers are laid anew. The lane's stage is a copy of its routed
+database, so its signed-off layout goes on unchanged. The B0 revision's ECO
+is to start from this stage.
 
 Power grid
 ----------
@@ -248,10 +265,14 @@ pitch) and M6 straps (0.288 wide, 5.4 pitch). The M6 straps are the lane's
 supply pins. Over each macro a grid of M5 straps at 2.16 joins the macro's
 horizontal M4 supply pins to the M6 straps.
 
-The top grid adds M7 (0.544 wide, 10.8 pitch), M8 and M9 (1.6 wide, 7.2
+The top grid adds M7 (0.544 wide, 3.6 pitch), M8 and M9 (1.6 wide, 7.2
 pitch, 1.0 spacing) over the whole die, with the M9 straps as the top's
 supply pins. At a 21.6 pitch on M8 and M9 the store macros, which draw their
-supply through the spine, saw 3.01% of static drop on VDD. Over each lane only the M6-to-M7 vias are made, so the top reaches
+supply through the spine, saw 3.01% of static drop on VDD. At a 10.8 pitch on
+M7 the drop along the lanes' M6 pins between two M7 crossings left 2.30% at a
+lane's supply node; at 3.6 it is 1.69% (``runs/route-top-4.rst``). M7 carries
+a sixth of the top's routing demand, so the straps' third of its tracks is
+spare. Over each lane only the M6-to-M7 vias are made, so the top reaches
 the lane pins from M7. The store macros get the same M5 grid as the lane
 macros, and the top's own cells get M1, M2, M5 and M6 as in the lane. The vias
 from M6 to M7 and from M7 to M8 use a cut pitch of 0.078, and those from M8 to
