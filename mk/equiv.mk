@@ -1,7 +1,7 @@
 # Equivalence targets
 
 # Prove the newest saved layout stage of each level, else its synthesis netlist
-LAYOUT_STAGES := final route cts place floorplan
+LAYOUT_STAGES := final eco route cts place floorplan
 last_netlist = $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).odb)) $(BUILD)/$(1)/synth/$(1).v)
 
 .PHONY: equiv equiv-lane equiv-top
