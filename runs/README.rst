@@ -339,3 +339,73 @@ um2, macros and lane blocks included.
      - not judged
      - not reported
      - ``signoff-top-2.rst``
+   * - route run 13, pinned threads, CI's netlist, M7 at 3.6 um, twelve routed repair rounds
+     - ``neap_trsv``
+     - GDS with lanes merged
+     - +10.24
+     - 0
+     - +8.24
+     - 5.0% of the die over capacity
+     - 0
+     - not reported
+     - ``route-top-4.rst``
+   * - post-route ECO of run 13
+     - ``neap_trsv``
+     - GDS with lanes merged
+     - +6.80 (sign-off +1.8)
+     - 0
+     - +7.52 (sign-off +6.4)
+     - --
+     - 0
+     - not reported
+     - ``route-top-4.rst``
+   * - flat timing of run 13 after its ECO
+     - both
+     - flat timing, SS and FF
+     - -55.7 (flat reference)
+     - -315.5
+     - -4.9 (FF), -30.3 (SS)
+     - --
+     - --
+     - --
+     - ``flat-timing-3.rst``
+   * - ``make signoff`` in a clean clone of commit ``1cd397b``
+     - both
+     - lane SIGNOFF PASS; top to global route, then stopped
+     - --
+     - --
+     - --
+     - same global route as run 13
+     - --
+     - --
+     - ``route-top-4.rst``
+   * - sign-off, whole lane run on its rebuilt GDS
+     - ``trsv_lane``
+     - sign-off, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +4.7
+     - --
+     - 0
+     - 10,124 (cells)
+     - ``signoff-lane-2.rst``
+   * - sign-off, whole run of run 13 after its ECO, ``--record``
+     - ``neap_trsv``
+     - SIGNOFF FAIL: 26 passed, levels failed (lane run beside it)
+     - +1.8
+     - 0
+     - +6.4
+     - --
+     - 0 judged
+     - 142,495 (die)
+     - ``signoff-top-3.rst``
+   * - ``make signoff`` in a clean clone of commit ``006ed12``, and local CI of that commit
+     - both
+     - lane SIGNOFF PASS; top SIGNOFF OPEN (28 passed; electrical, mutants open); CI 26 of 26
+     - +1.8
+     - 0
+     - +4.1 (SS), +6.4 (FF)
+     - --
+     - 0 judged
+     - 142,495 (die)
+     - ``signoff-top-4.rst``

@@ -1,5 +1,5 @@
 Top routing, fourth series: run 13 and the post-route ECO
-=======================================================
+=========================================================
 
 Run 13 is the first top layout that CI and a clean checkout build alike, and
 the first with a post-route ECO stage. It ran at 8 threads, with the flow of
@@ -25,9 +25,12 @@ of the same flow had kept 6.7 ps. Two things differed:
   clean checkout, where it had stopped before synthesis. Synthesis gave the
   same netlist at 4 and 8 threads.
 
-A clean clone of commit ``1cd397b`` then built the same lane (same final DEF)
-and the same top as far as global routing (same database checksum at
-``5_1_grt``), where it was stopped to free the machine.
+``make signoff THREADS=4`` in a clean clone of commit ``1cd397b`` then
+synthesized both levels, built the same lane (same final DEF), gave the lane
+SIGNOFF PASS (27 checks passed; the lock, which needs the lock folder beside
+the checkout, N/A there) and built the same top as far as global routing (same
+database checksum at ``5_1_grt``), where it was stopped to free the machine
+for the top's ECO and sign-off runs. That commit had no ECO stage yet.
 
 Changes of run 13
 -----------------
