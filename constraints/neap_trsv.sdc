@@ -122,6 +122,14 @@ set_input_delay {*}$host -max $host_budget [get_ports {scan_in[39]}]
 set_input_delay {*}$host -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$host -max $host_budget [get_ports {scan_out[39]}]
 set_output_delay {*}$host -min 0 [get_ports {scan_out[39]}]
+if {$mode eq "func"} {
+  # No setup from the scan inputs in func. Each one reaches only scan-data (SI) pins, at the
+  # top and inside a lane, and a scan register takes SI only while scan_en is 1, which this
+  # mode holds at 0. The proof is the equivalence of the routed netlist with scan_en at 0 to
+  # the RTL, which reads no scan input, and make check-scan, which fails where a scan input
+  # reaches any pin other than SI. The hold checks of these ports stay.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # Bound the asynchronous reset inputs to one period of the clock that they reset.
 # Each enters a reset synchronizer only, so hold does not apply.

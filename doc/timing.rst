@@ -271,6 +271,27 @@ group covers a whole clock, so every crossing keeps a bound on its delay.
        qualifies
      - sign-off's crossing check (``synchroniser`` and ``qualified`` schemes),
        and the argument below
+   * - ``set_false_path -setup -from`` every ``scan_in`` bit, in ``func`` only
+     - top
+     - a scan input reaches only scan-data (SI) pins, of top registers and
+       through a lane's ``scan_in`` pins of lane registers, and a scan register
+       takes SI only while ``scan_en`` is 1, which ``func`` holds at 0; the
+       hold checks stay, as sign-off asks of a clocked port
+     - the equivalence of the routed netlists with ``scan_en`` at 0 to the RTL,
+       which reads no scan input (sign-off's ``equiv`` and ``rtl`` checks), and
+       ``make check-scan``, which fails where a scan input reaches any pin other
+       than SI (seen to fail on a netlist with one data pin moved onto
+       ``scan_in[5]``)
+
+The scan inputs kept their half-period budget in ``func``, as the limits ask of
+every port, and were timed to it until run 20. At that budget the path from
+``scan_in[3]`` into lane 0 missed setup by 69.2 ps on the routed top of commit
+e4212ab, through 141 ps of the lane's own hold buffers on its scan input, and
+global-route repair spent its rounds on it: the run that did the same repair
+with a tenth of the period on these ports (run 17) met setup everywhere else.
+A scan input is never taken at the functional clock, so the path is false in
+``func``; in ``shift`` every scan path is timed at 10 ns. The scan outputs stay
+timed in ``func``.
 
 The 900 ps bound keeps held data ahead of its qualifier. A command payload is
 written on the same ``hclk`` edge that raises the request. The ``clk`` side

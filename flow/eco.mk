@@ -6,4 +6,8 @@ ECO_top := 1
 
 # Slew margin in percent of each limit, hold and setup margins in ps, and the most rounds
 # of repair
-ECO_SETTINGS := ECO_SLEW_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_SETUP_MARGIN=5 ECO_ROUNDS=8
+# The ECO repairs only pins over their limits. At a margin of 8%, the layout of commit
+# e4212ab had 941 pins within it and none over 160 ps, and the router kept each round that
+# mended some of them: setup went from -99.7 to -198.0 ps in eight rounds, on port paths
+# that gained chains of repeaters.
+ECO_SETTINGS := ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=6 ECO_SETUP_MARGIN=5 ECO_ROUNDS=8

@@ -52,7 +52,8 @@ $(BUILD)/$(2)/keys/place.key: FORCE
 	  $(FLOW_SCRIPT_DIR)/place_repair.tcl \
 	  $(FLOW_SCRIPT_DIR)/constant_trees.tcl,)
 $(BUILD)/$(2)/keys/cts.key: FORCE
-	$$(call update_key,flow/cts.mk tools/pnr.mk $(FLOW_SCRIPT_DIR)/cts_pre.tcl $(FLOW_SCRIPT_DIR)/cts_post.tcl,)
+	$$(call update_key,flow/cts.mk tools/pnr.mk $(FLOW_SCRIPT_DIR)/cts_pre.tcl $(FLOW_SCRIPT_DIR)/cts_post.tcl \
+	  $(FLOW_SCRIPT_DIR)/constant_trees.tcl,)
 $(BUILD)/$(2)/keys/route.key: FORCE
 	$$(call update_key,flow/route.mk $(FLOW_SCRIPT_DIR)/grt_pre.tcl $(FLOW_SCRIPT_DIR)/grt_post.tcl $(PNR_ROUTE_HOOKS),)
 $(BUILD)/$(2)/keys/eco.key: FORCE

@@ -57,8 +57,11 @@ def parse_module(body):
     return {"ports": ports, "instances": instances, "loads": loads}
 
 
-def next_links(module, net):
-    """Return the chain ends reached from a net through buffers and inverters."""
+def next_links(module, net, others=None):
+    """Return the chain ends reached from a net through buffers and inverters.
+
+    Other pins on the way, which a chain link does not need, are added to others.
+    """
     found = []
     pending = [(net, 0)]
     seen = set()
@@ -79,6 +82,8 @@ def next_links(module, net):
                 pending.append((pins["Y"], inversions + 1))
             elif pin.startswith("scan_in["):
                 found.append(("block", (name, pin), inversions))
+            elif others is not None:
+                others.append(f"{name}/{pin}")
     return found
 
 
@@ -90,8 +95,13 @@ def trace(modules, top, block_chains):
         inversions = 0
         net = f"scan_in[{bit}]"
         end = None
+        # The scan input itself may reach scan-data pins alone, since the functional
+        # constraints take no setup from it.
+        strays = []
+        first = True
         while True:
-            links = next_links(module, net)
+            links = next_links(module, net, strays if first else None)
+            first = False
             if len(links) != 1:
                 end = f"{len(links)} links after {length} flops at net {net}"
                 break
@@ -115,7 +125,7 @@ def trace(modules, top, block_chains):
             length += inner["length"]
             inversions += inner["inversions"]
             net = pins[inner["end"]]
-        chains[bit] = {"length": length, "inversions": inversions, "end": end}
+        chains[bit] = {"length": length, "inversions": inversions, "end": end, "strays": strays}
     return chains
 
 
@@ -245,6 +255,18 @@ def main():
     failed = 0
     for bit, chain in chains.items():
         print(f"chain {bit}: {chain['length']} flops, {chain['inversions']} inversions, ends at {chain['end']}")
+    strays = {}
+    for module_name, module_chains in list(block_chains.items()) + [(args.top, chains)]:
+        for bit, chain in module_chains.items():
+            if chain["strays"]:
+                strays[f"{module_name} scan_in[{bit}]"] = chain["strays"]
+    if strays:
+        for port, pins in sorted(strays.items()):
+            print(f"FAIL scan input {port} reaches {len(pins)} pins other than SI: {', '.join(pins[:5])}")
+        failed += 1
+    else:
+        print(f"PASS scan inputs: every scan_in bit of {len(block_chains) + 1} modules reaches SI pins alone")
+        passed += 1
     broken = [bit for bit, chain in chains.items() if not chain["end"].startswith("scan_out[")]
     mismatched = [bit for bit, chain in chains.items() if chain["end"] != f"scan_out[{bit}]"]
     if broken or mismatched or not chains:

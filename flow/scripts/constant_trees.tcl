@@ -6,6 +6,8 @@
 # 1,133 of its pins over the 160 ps slew limit. The tree is built here by location, with
 # at most TEST_TREE_FANOUT loads on each buffer, within a span, up to a single root, and
 # its nets are kept from later repairs, which hung eight loads on a hold buffer there.
+# The clock tree script runs this again once the tree builder has moved the clock gates:
+# a lane clock gate's SE pin, left on its leaf 112 um away, read 168 ps at sign-off.
 source $::env(FLOW_SCRIPTS)/layout_util.tcl
 
 set block [ord::get_db_block]
@@ -28,6 +30,8 @@ proc tree_loads { net } {
   while { [llength $queue] > 0 } {
     set queue [lassign $queue entry]
     lassign $entry current parity
+    # A tree built before keeps its nets from repair; they are open while it is rebuilt
+    $current setDoNotTouch 0
     foreach iterm [$current getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -35,7 +39,8 @@ proc tree_loads { net } {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set name [$master getName]
-      if { [$master getType] eq "CORE" && [regexp {^(BUF|HB|INV)} $name] && ![$inst isFixed] } {
+      if { [$master getType] eq "CORE" && [regexp {^(BUF|HB|INV)} $name] && ![$inst isFixed] \
+             && [$inst getGroup] == "NULL" } {
         lappend cells $inst
         lappend queue [list [[$inst findITerm Y] getNet] [expr { $parity ^ [string match "INV*" $name] }]]
       } else {
@@ -122,6 +127,11 @@ foreach port_name $::env(TEST_TREE_PORTS) {
     utl::error FLW 960 "No net on test port $port_name."
   }
   set root_net [$bterm getNet]
+  # A port with a buffer in the port band keeps it, and the tree starts at its output
+  set port_iterms [$root_net getITerms]
+  if { [llength $port_iterms] == 1 && [[[lindex $port_iterms 0] getInst] getGroup] != "NULL" } {
+    set root_net [[[[lindex $port_iterms 0] getInst] findITerm Y] getNet]
+  }
   lassign [tree_loads $root_net] loads cells
 
   # Take out the old buffers and inverters

@@ -575,6 +575,14 @@ if { [info exists ::env(BLOCK_LATENCY_SLOW)] && $::env(BLOCK_LATENCY_SLOW) ne ""
   detailed_placement
 }
 
+# Build the test port trees again
+# The tree builder moves each clock gate beside its registers, away from the leaf of the
+# scan_en or test_mode tree that placement gave it, and no repair times these nets, which
+# the constraints hold constant: a lane clock gate's SE pin, left 112 um from its leaf,
+# read 168 ps at sign-off.
+source $::env(FLOW_SCRIPTS)/constant_trees.tcl
+detailed_placement
+
 # Time with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_COPY)
