@@ -247,28 +247,3 @@ outline:
 	FLOW_HOME=$(FLOW_HOME) OUTLINE_NETLIST=$(LANE_NETLIST) UTILIZATION_TARGET=62 \
 	  LANE_CHANNEL=10.152 SPINE_HEIGHT=75.6 LANE_OFFSET=2.16 \
 	  $(PNR_RUN) scripts/derive_outline.tcl | grep '^Outline'
-
-# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-# The top's timing views are written one corner a session, as the lane's are.
-HANDOFF := $(BUILD)/handoff
-TOP_VIEWS := $(TOP_DIR)/abstract
-.PHONY: handoff views-top
-views-top: $(TOP_DIR)/final.gds $(FLOW_SCRIPT_DIR)/write_views.tcl
-	@mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-	  $(top_FLOW) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(abspath $(LANE_VIEWS)/trsv_lane_typical.lib)' \
-	    ABSTRACT_SOURCE=6_final run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT_DIR)/write_views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	  cp $(top_RESULTS)/neap_trsv_$$corner.lib $(TOP_VIEWS)/; \
-	done
-	cp $(top_RESULTS)/neap_trsv.lef $(TOP_VIEWS)/
-
-handoff: abstract-lane views-top
-	@mkdir -p $(HANDOFF)/trsv_lane $(HANDOFF)/neap_trsv
-	cp $(LANE_DIR)/final.gds $(LANE_VIEWS)/trsv_lane.lef $(LANE_VIEWS)/trsv_lane_*.lib \
-	  $(lane_RESULTS)/6_final.v $(lane_RESULTS)/6_final.spef $(HANDOFF)/trsv_lane/
-	cp $(LANE_SDC) $(HANDOFF)/trsv_lane/trsv_lane.sdc
-	cp $(TOP_DIR)/final.gds $(TOP_VIEWS)/neap_trsv.lef $(TOP_VIEWS)/neap_trsv_*.lib \
-	  $(top_RESULTS)/6_final.v $(top_RESULTS)/6_final.spef $(HANDOFF)/neap_trsv/
-	cp $(TOP_SDC) $(HANDOFF)/neap_trsv/neap_trsv.sdc
-	@echo "Hand-off views in $(HANDOFF)"
