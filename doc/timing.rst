@@ -157,7 +157,8 @@ register of the top lies within a few picoseconds of it.
      - 1,250 ps
    * - ``rst_n``, ``hresetn``
      - none
-     - bounded to 900 ps
+     - bounded to one period of the clock that each resets (900 ps and
+       2,500 ps)
      -
 
 The scan ports keep half a period outside the block in ``func`` too, as the
@@ -256,8 +257,9 @@ group covers a whole clock, so every crossing keeps a bound on its delay.
      - selects the mode: 0 in ``func``, 1 in ``shift``
      - both modes are timed at sign-off, and the scan shift simulation runs
        every chain
-   * - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period from
-       ``rst_n`` and ``hresetn``, with ``set_false_path -hold``
+   * - ``set_max_delay -ignore_clock_latency`` of one period of its clock
+       from ``rst_n`` (900 ps) and ``hresetn`` (2,500 ps), with
+       ``set_false_path -hold``
      - top
      - both resets are asynchronous and enter reset synchronizers only, in
        both clock domains
