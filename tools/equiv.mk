@@ -18,3 +18,11 @@ define equiv_run
 	  --sources "$(6)" --libs "$(EQUIV_CELL_LIBS) $(foreach macro,$(7),$(EQUIV_NLDM)/$(macro).lib)" \
 	  --blackboxes "$(8)" --threads $(THREADS) --budget $(EQUIV_BUDGET_S)
 endef
+
+# Prove two netlists of one level equal: top, folder, reference, netlist, clocks, black boxes, sources
+EQUIV_NETLISTS := tools/eqcheck/netlists.sh
+define equiv_netlists
+	@$(EQUIV_NETLISTS) --top $(1) --folder $(2) --reference $(3) --netlist $(4) --clocks "$(5)" \
+	  --libs "$(EQUIV_CELL_LIBS) $(foreach macro,$(8),$(EQUIV_NLDM)/$(macro).lib)" \
+	  --blackboxes "$(6)" --sources "$(7)" --threads $(THREADS) --budget $(EQUIV_BUDGET_S)
+endef
