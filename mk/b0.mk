@@ -104,3 +104,11 @@ equiv-b0-lane:
 
 equiv-b0-top:
 	$(call equiv_run,neap_trsv,$(BUILD)/neap_trsv/b0/equiv,$(BUILD)/neap_trsv/b0/final.odb,$(BUILD)/neap_trsv/synth/stages,clk hclk,$(RTL_TOP),$(TOP_MACROS),trsv_lane)
+
+# Equivalence of each B0 netlist with its A0 netlist, scan chains included
+.PHONY: equiv-b0-a0-lane equiv-b0-a0-top
+equiv-b0-a0-lane:
+	$(call equiv_netlists,trsv_lane,$(BUILD)/trsv_lane/b0/equiv_a0,$(BUILD)/trsv_lane/b0/a0/final.odb,$(BUILD)/trsv_lane/b0/final.odb,clk,,,$(LANE_MACROS))
+
+equiv-b0-a0-top:
+	$(call equiv_netlists,neap_trsv,$(BUILD)/neap_trsv/b0/equiv_a0,$(BUILD)/neap_trsv/b0/a0/final.odb,$(BUILD)/neap_trsv/b0/final.odb,clk hclk,trsv_lane,$(RTL_TOP),$(TOP_MACROS))
