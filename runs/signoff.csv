@@ -20,15 +20,15 @@ trsv_lane,bench_cycles,19183
 trsv_lane,bench_solve_rate_pct,91.04
 trsv_lane,bench_workload_end_ns,18437
 trsv_lane,bench_workload_start_ns,197
-trsv_lane,cell_area_um2,10124.2
+trsv_lane,cell_area_um2,10127.3
 trsv_lane,core_area_um2,24275
 trsv_lane,die_area_um2,24275
 trsv_lane,excepted_endpoints,0
 trsv_lane,exceptions,2
-trsv_lane,hold_slack_ns,0.00465
+trsv_lane,hold_slack_ns,0.007882
 trsv_lane,period_ns,0.9
-trsv_lane,power_mw,97.2608
-trsv_lane,setup_slack_ns,0.02569
-trsv_lane,synth_cells,51688
-trsv_lane,timed_endpoints,56966
-trsv_lane,wire_length_um,428209
+trsv_lane,power_mw,97.877
+trsv_lane,setup_slack_ns,0.039406
+trsv_lane,synth_cells,51638
+trsv_lane,timed_endpoints,56710
+trsv_lane,wire_length_um,422632

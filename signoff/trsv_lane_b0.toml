@@ -14,8 +14,8 @@ gds = "$build/b0/final.gds"
 [frozen]
 start = "$build/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# rebuffer5856 was resized for slew, and legalization moved it 0.378 um to fit
-except = ["rebuffer5856"]
+# These five were resized for hold or slew, and legalization moved them up to 0.594 um to fit
+except = ["_064725_", "output473", "output490", "rebuffer5941", "rebuffer8552"]
 reason = "B0 repairs hold at 10 ps uncertainty and slew at 110 ps on the routed A0 lane by inserting and resizing cells alone, with the macros, pins, power grid and clock tree frozen; a resized cell may move up to 10 um where it no longer fits"
 
 # Modes
