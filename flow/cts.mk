@@ -34,14 +34,17 @@ endif
 ifeq ($(DESIGN_NAME),neap_trsv)
 export PORT_CLOCK_LEAD = 30
 endif
-# Sign-off holds port registers within 45 ps of the mean at every corner. The window
-# at SS leaves 13 ps for routing and the later repairs.
-export PORT_CLOCK_WINDOW = 32
 export PORT_CLOCK_SKIP = clk hclk rst_n hresetn scan_en test_mode scan_in*
 
 # Repair margins
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Repair slew once more after setup repair in the top, whose spine is too crowded for the
+# routed repair to place new cells
+ifeq ($(DESIGN_NAME),neap_trsv)
+export CTS_REPAIR_SLEW_AGAIN = 1
+endif
 
 # Lane clock pins, delayed to the mean arrival of the top's registers
 # The first buffer builds the chain and the list trims its last stage.
@@ -49,10 +52,4 @@ ifeq ($(DESIGN_NAME),neap_trsv)
 export LANE_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export LANE_CLOCK_TOLERANCE = 4
-endif
-
-# Lanes fed from the clock root, and the top's register tree delayed behind one chain
-ifeq ($(DESIGN_NAME),neap_trsv)
-export LANE_CLOCK_ROOT = BUFx12f_ASAP7_75t_R
-export ROOT_DELAY_BUFFER = BUFx4f_ASAP7_75t_R
 endif

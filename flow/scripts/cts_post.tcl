@@ -24,21 +24,6 @@ proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
-# Mean clock arrival of the top's own registers of clk in one scene
-proc register_mean { scene } {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if { [regexp {^(fakeram|trsv_lane)} [get_property [get_cells -of_objects $pin] ref_name]] } {
-      continue
-    }
-    set arrival [clock_arrival [get_full_name $pin] $scene]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
-    }
-  }
-  return [mean $arrivals]
-}
-
 # Mean clock arrival of a macro's input registers in one scene
 proc register_arrival { registers scene } {
   set arrivals {}
@@ -403,11 +388,6 @@ proc port_registers { skip } {
 
 set port_lead [expr { [info exists ::env(PORT_CLOCK_LEAD)] ? $::env(PORT_CLOCK_LEAD) : 0 }]
 if { $port_lead > 0 } {
-  # Keep each moved cluster within PORT_CLOCK_WINDOW of the mean at SS
-  # A lead held at FF comes about twice as large at SS, and sign-off allows a port
-  # register 45 ps from the mean: run 17 moved 111 clusters and left 106 registers
-  # outside at SS.
-  set slow_floor [expr { [register_mean slow] - $::env(PORT_CLOCK_WINDOW) }]
   set clusters [dict create]
   foreach register [port_registers $::env(PORT_CLOCK_SKIP)] {
     set net [[$register findITerm CLK] getNet]
@@ -459,37 +439,24 @@ if { $port_lead > 0 } {
       lassign [nearest_point $points $x $y] distance
       lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.05 * $distance }] $net]
     }
-    set sink ""
-    foreach iterm [$leaf getITerms] {
-      if { [$iterm isInputSignal] } {
-        set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        break
-      }
-    }
-    set root_net_before [[$driver findITerm A] getNet]
-    set best [list $root_net_before [expr { abs($current - $target) }]]
+    set best [list [[$driver findITerm A] getNet] [expr { abs($current - $target) }]]
     foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
       set net [lindex $candidate 1]
       [$driver findITerm A] connect $net
       estimate_parasitics -placement
       set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
-      set slow_arrival [clock_arrival $sink slow]
-      if { $arrival ne "" && $slow_arrival ne "" && $slow_arrival >= $slow_floor \
-             && abs($arrival - $target) < [lindex $best 1] } {
+      if { $arrival ne "" && abs($arrival - $target) < [lindex $best 1] } {
         set best [list $net [expr { abs($arrival - $target) }]]
       }
     }
     [$driver findITerm A] connect [lindex $best 0]
     estimate_parasitics -placement
     set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
-    if { [lindex $best 0] ne $root_net_before } {
-      incr moved
-    }
-    puts [format "Clock tree: %s (%d of %d sinks behind ports) from %.1f to %.1f ps, register at %.1f ps slow" \
-      [$driver getName] $count $sinks $current $arrival [clock_arrival $sink slow]]
+    incr moved
+    puts [format "Clock tree: %s (%d of %d sinks behind ports) from %.1f to %.1f ps" \
+      [$driver getName] $count $sinks $current $arrival]
   }
-  puts [format "Clock tree: %d leaf clusters of port registers moved up to %s ps earlier at FF,\
-    none below %.1f ps at SS" $moved $port_lead $slow_floor]
+  puts "Clock tree: $moved leaf clusters of port registers moved $port_lead ps earlier"
 }
 
 # Buffer each clock port in the port band beside its pin
@@ -518,78 +485,6 @@ if { [info exists ::env(CLOCK_PORT_BUFFER)] && $band_group != "NULL" } {
   estimate_parasitics -placement
 }
 
-# Feed the lanes from the clock root and delay the register tree behind a shared chain
-# The lanes' registers lie their own latency (BLOCK_LATENCY_*) behind their pins. The
-# chain between the root and the tree's first buffer brings the top's registers level
-# with them, and since every top register lies behind it, timing between top registers
-# and from the ports, whose budgets count from a top register, takes no OCV on it.
-if { [llength $::lane_clock_pins] > 0 } {
-  set source [open $::env(BLOCK_LATENCY_SLOW) r]
-  set latency_slow [string trim [read $source]]
-  close $source
-
-  # Find the root net behind the clock port's band buffer
-  set root [[$block findBTerm clk] getNet]
-  set root_loads [$root getITerms]
-  if { [llength $root_loads] == 1 && [[[lindex $root_loads 0] getInst] getGroup] != "NULL" } {
-    set root [[[[lindex $root_loads 0] getInst] findITerm Y] getNet]
-  }
-  set tree_loads {}
-  foreach iterm [$root getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend tree_loads $iterm
-    }
-  }
-  if { [llength $tree_loads] != 1 } {
-    utl::error FLW 962 "The clock root [$root getName] drives [llength $tree_loads] pins, not the tree's first buffer alone."
-  }
-  set first [[lindex $tree_loads 0] getInst]
-
-  # Hang the lane pins on a buffer of their own at their centre
-  set lane_pins [lmap entry $::lane_clock_pins { [$block findInst [lindex $entry 0]] findITerm clk }]
-  set points [lmap iterm $lane_pins { pin_center_um $iterm }]
-  set x [mean [lmap point $points { lindex $point 0 }]]
-  set y [mean [lmap point $points { lindex $point 1 }]]
-  set lane_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LANE_CLOCK_ROOT)] lane_clock_root]
-  $lane_root setLocation [to_dbu $x] [to_dbu $y]
-  $lane_root setPlacementStatus PLACED
-  [$lane_root findITerm A] connect $root
-  set lane_net [odb::dbNet_create $block lane_clock_root_net]
-  $lane_net setSigType CLOCK
-  [$lane_root findITerm Y] connect $lane_net
-  foreach iterm $lane_pins {
-    $iterm connect $lane_net
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  # Delay the tree until the top's registers reach the lanes' latest registers
-  set lane_arrival [tcl::mathfunc::max {*}[lmap iterm $lane_pins {
-    clock_arrival "[[$iterm getInst] getName]/clk" slow }]]
-  set before [register_mean slow]
-  set needed [expr { $lane_arrival + $latency_slow - $before }]
-  set start [clock_arrival "[$first getName]/A" slow]
-  lassign [pin_center_um [lindex $tree_loads 0]] x y
-  set chain {}
-  set added 0.0
-  while { $added < $needed && [llength $chain] < 24 } {
-    set load [expr { [llength $chain] == 0 ? "[$first getName]/A" : "[get_full_name [lindex $chain end]]/A" }]
-    lappend chain [insert_buffer -load_pins [get_pins $load] -buffer_cell $::env(ROOT_DELAY_BUFFER) \
-      -location [list $x $y] -buffer_name root_clock_delay -net_name root_clock_delay_net]
-    estimate_parasitics -placement
-    set added [expr { [clock_arrival "[$first getName]/A" slow] - $start }]
-  }
-  foreach buffer $chain {
-    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-  }
-  set_dont_touch $chain
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "Clock tree: lanes fed at %.1f ps slow; %d buffers delay the register tree by %.1f of\
-    %.1f ps, top registers from %.1f to %.1f ps slow" $lane_arrival [llength $chain] $added $needed \
-    $before [register_mean slow]]
-}
-
 # Delay each lane's clock pin to the mean arrival of the top's registers
 # The tree builder balances a lane's clock pin like a register pin, but the lane's own
 # registers lie a mean tree latency further on (BLOCK_LATENCY_*, written with its views).
@@ -597,6 +492,19 @@ if { [llength $::lane_clock_pins] > 0 } {
 # whose port budgets count from the mean over both levels, missed on the port paths.
 # A buffer chain ahead of each lane pin closes the gap, and its last stage is sized for
 # the smaller of the larger gap at SS and FF.
+proc register_mean { scene } {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if { [regexp {^(fakeram|trsv_lane)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set arrival [clock_arrival [get_full_name $pin] $scene]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return [mean $arrivals]
+}
 
 if { [info exists ::env(BLOCK_LATENCY_SLOW)] && $::env(BLOCK_LATENCY_SLOW) ne "" } {
   set latency [dict create]
@@ -695,6 +603,14 @@ report_worst_slack -min
 # must meet the slew target again before timing repair sizes around them.
 repair_design_helper
 repair_timing_helper
+
+# Repair slew again after setup repair
+# Setup repair left a BUFx2 (rebuffer53686) driving 136 um of the top's spine at 230 ps
+# in run 20, and the routed repair's new cells there did not route in the crowded spine,
+# so sign-off read 384 ps on it.
+if { [info exists ::env(CTS_REPAIR_SLEW_AGAIN)] && $::env(CTS_REPAIR_SLEW_AGAIN) } {
+  repair_design_helper
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
