@@ -40,12 +40,6 @@ export PORT_CLOCK_SKIP = clk hclk rst_n hresetn scan_en test_mode scan_in*
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# Repair slew once more after setup repair in the top, whose spine is too crowded for the
-# routed repair to place new cells
-ifeq ($(DESIGN_NAME),neap_trsv)
-export CTS_REPAIR_SLEW_AGAIN = 1
-endif
-
 # Lane clock pins, delayed to the mean arrival of the top's registers
 # The first buffer builds the chain and the list trims its last stage.
 ifeq ($(DESIGN_NAME),neap_trsv)

@@ -26,11 +26,9 @@ export ROUTED_SETUP_MARGIN = 10
 export ROUTED_HOLD_MARGIN = 8
 # The slew margin is a percentage of each limit. Three rounds at no margin left 78 pins
 # over 160 ps at sign-off (run 11); five rounds at 15% left 25 (run 12), and the repair
-# ended for want of rounds, each of which took one to three minutes. Since the port bands
-# came in, 15% put 3,173 pins (run 20) and 3,567 (run 21) within the margin, and the
-# router kept rounds that mended them at a cost of up to 140 ps of setup.
+# ended for want of rounds, each of which took one to three minutes.
 export ROUTED_REPAIR_ROUNDS = 12
-export ROUTED_SLEW_MARGIN = 5
+export ROUTED_SLEW_MARGIN = 15
 endif
 endif
 

@@ -603,14 +603,6 @@ report_worst_slack -min
 # must meet the slew target again before timing repair sizes around them.
 repair_design_helper
 repair_timing_helper
-
-# Repair slew again after setup repair
-# Setup repair left a BUFx2 (rebuffer53686) driving 136 um of the top's spine at 230 ps
-# in run 20, and the routed repair's new cells there did not route in the crowded spine,
-# so sign-off read 384 ps on it.
-if { [info exists ::env(CTS_REPAIR_SLEW_AGAIN)] && $::env(CTS_REPAIR_SLEW_AGAIN) } {
-  repair_design_helper
-}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -59,6 +59,69 @@ proc eco_slew_nets { margin } {
   return $nets
 }
 
+# Route again the nets of any violation that the routed repair left
+# A short on M4 under the store macros (run 22: net9604 and net60747) stopped the
+# extraction, which keeps no parasitics of a faulty layout. The nets of each violation are
+# routed again, and a retry also takes the nets of every cell within ECO_ROUTE_REACH um,
+# with a new seed. On run 22 neither closed that place: wider rip-ups left more
+# violations (1, 2, then 17), so the stage stops with the count rather than extract.
+proc violation_nets { report reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach { -> name } [regexp -all -inline {net:(\S+)} $sources] {
+        dict set nets $name 1
+      }
+    } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      lappend boxes [lmap value [list [expr { $x0 - $reach }] [expr { $y0 - $reach }] \
+        [expr { $x1 + $reach }] [expr { $y1 + $reach }]] { expr { round($value * $dbu) } }]
+    }
+  }
+  close $handle
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if { [$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+set check_report $::env(REPORTS_DIR)/5_4_eco_check_drc.rpt
+for { set retry 0 } { $retry <= $::env(ECO_ROUTE_RETRIES) } { incr retry } {
+  drt::check_drc -output_file $check_report
+  set faulty [violation_nets $check_report [expr { $retry == 0 ? 0 : $::env(ECO_ROUTE_REACH) }]]
+  if { [llength $faulty] == 0 } {
+    break
+  }
+  if { $retry == $::env(ECO_ROUTE_RETRIES) } {
+    utl::error FLW 963 "Router violations are left on [llength $faulty] nets after $retry retries."
+  }
+  global_route -start_incremental
+  foreach name $faulty {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_reroute_drc.rpt -verbose 1 -or_seed [expr { $retry + 1 }]
+  puts "ECO: [llength $faulty] nets at the router's violations routed again, seed [expr { $retry + 1 }]"
+}
+
 # The project's constraints on the built tree
 # The flow's SDC keeps the reference registers chosen at the clock tree; on the routed
 # layout the sign-off command read 8 ps less hold on input paths than the flow did.
