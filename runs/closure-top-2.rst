@@ -18,7 +18,7 @@ kinds of path, read from its database with the project's constraints::
     u_sol_slice.out_data[73]/D  from sol_tready      -93.9 ps   (126 ps of hold buffers at the root of its fan-out)
     scan_out[27]                                     +22.4 ps
 
-Global route's repair spent its rounds on ``scan_in[3]`` (-120 ps at its end),
+Global route's repair spent its rounds on ``scan_in[3]`` (-120.3 ps by its own reckoning, -133.5 ps reported after it),
 and the routed repair and the ECO then chained repeaters onto the port paths.
 ``scan_out[27]`` fell from +22.4 ps to -89.7 ps through five of them, and the
 ECO kept eight rounds that mended pins within its 8 % slew margin while setup
@@ -110,7 +110,7 @@ run 20 is the top's A0 layout of this series. Its sign-off is in
 ==========================  ==========  ==========  ==========  ==========
 figure                      CI e4212ab  run 20      run 21      run 22
 ==========================  ==========  ==========  ==========  ==========
-setup after global route    -120.3 ps   -84.4 ps    -20.2 ps    -54.0 ps
+setup after global route    -133.5 ps   -84.4 ps    -126.2 ps   -54.0 ps
 setup when routed           -88.6 ps    +13.3 ps    -41.4 ps    -77.6 ps
 setup after the ECO (SS)    -198.0 ps   -29.3 ps    --          --
 sign-off setup (SS)         --          -33.7 ps    --          --
