@@ -344,7 +344,10 @@ foreach side $sides {
       set ends [lrange $ends 0 [expr { $count - 1 }]]
       if { [llength $ends] == 0 } {
         lappend lane_details "$way none"
-        lappend overall ""
+        # The constraints take no setup from the scan inputs in func; hold still needs a path
+        if { !($side eq "max" && $way eq "scan_in") } {
+          lappend overall ""
+        }
         continue
       }
       set slack [get_property [lindex $ends 0] slack]
