@@ -11,7 +11,7 @@ import time
 
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^(){}\s]+)\s*\)")
 CONCATENATION = re.compile(r"\.(\w+)\s*\(\s*\{([^}]*)\}\s*\)")
 
