@@ -8,7 +8,7 @@ leave on the south edge, AHB-Lite and most test ports sit on the north edge,
 and the memory return bus crosses the block from the east edge to the west
 edge at mid-height. The block runs on ``clk`` (900 ps) and on ``hclk`` (2,500
 ps), and takes its supply on M9. Every figure below that depends on a layout
-comes from the A0 layout of run 17.
+comes from the A0 layout of run 20.
 
 Outline
 -------
@@ -159,7 +159,7 @@ stretch is a run of pins at 0.128 broken by a gap at each strap. The scan bits
 of each lane sit on the edge beyond that lane, under or above its scan pins
 (see *Floorplan*, Scan chains).
 
-The following tables give the pins of the A0 layout of run 17.
+The following tables give the pins of the A0 layout of run 20.
 
 .. begin pin map of neap_trsv
 
@@ -232,7 +232,7 @@ To bring the tables up to date for another layout, run::
      --layout "the A0 layout of run N" --update doc/integration.rst
 
 The memory return bus is constrained to a window of 40 centred on the die's
-mid-height, y = 138.51, on both edges. In the A0 layout of run 17 its pins fill
+mid-height, y = 138.51, on both edges. In the A0 layout of run 20 its pins fill
 the lower part of that window, from y = 118.524 to 150.876, with the 40
 control bits at the bottom (118.524 to 121.020) and the 512 data bits above
 them (121.040 to 150.876), M4 and M6 pins interleaved. Every output bit leaves
@@ -261,9 +261,10 @@ block, and both clocks are timed with 30 ps of setup and 5 ps of hold
 uncertainty (10 ps in B0), which must cover the jitter of the clocks that you
 deliver.
 
-The registers of the ``clk`` domain sit deep behind the pin. After the clock
-tree of run 17 the mean arrival at the top's registers was 547.3 ps at SS and
-299.1 ps at FF (``build/neap_trsv/flow/logs/asap7/neap_trsv/base/4_1_cts.log``),
+The registers of the ``clk`` domain sit deep behind the pin. In the routed
+A0 layout of run 20 the mean arrival at the top's registers is 676.5 ps at SS
+and 361.1 ps at FF (the flow's final report,
+``build/neap_trsv/flow/reports/asap7/neap_trsv/base/6_final_timing.rpt``),
 and each lane's clock pin is delayed so that the lane registers meet the same
 mean (*Floorplan*, Clock tree). Balance the chip's tree so that the chip
 registers at the other end of each port are clocked together with this mean
@@ -385,7 +386,7 @@ resets                 as in `Clocks and resets`_.
 
 The 40 chains hold one clock each and at most 2,000 flops. Bits ``8L`` to
 ``8L+7`` of ``scan_in`` and ``scan_out`` are the chains of lane ``L``, bits 32
-to 38 the top's ``clk`` chains and bit 39 its ``hclk`` chain. In run 17 the
+to 38 the top's ``clk`` chains and bit 39 its ``hclk`` chain. In run 20 the
 lane chains hold 1,694 to 1,701 flops, the top's ``clk`` chains 1,475 to 1,481
 and its ``hclk`` chain 182. Every scan flop has only a ``QN`` output, so a chain inverts its data
 once for each flop. The chains are listed in
@@ -470,14 +471,14 @@ because the model would otherwise count the port driver into every arc. A
 model gives only the earliest and the latest register behind the clock pin
 (``min_clock_tree_path`` and ``max_clock_tree_path``), and the top balances
 its tree against the mean, so the mean comes in the ``.latency`` files. In run
-17 they read:
+20 they read:
 
 ==========  ==============
 corner      mean latency
 ==========  ==============
-slow        358.23 ps
-typical     255.02 ps
-fast        197.51 ps
+slow        358.33 ps
+typical     255.59 ps
+fast        198.23 ps
 ==========  ==============
 
 The SRAM macros of the kit have a typical timing view only, which serves every
@@ -545,9 +546,9 @@ budgets are the same in both revisions. The build of the B0 lane stops when
 the abstract written from it differs from that of A0, and sign-off holds the
 pins and outline of each B0 level to its A0 layout. The outline, pins and LEF
 of a level are therefore the same in A0 and B0, and only the GDS, netlist,
-timing models, parasitics and constraints change. No B0 view exists yet,
-because the top's B0 ECO has not finished a round and neither level's B0 has
-been run on the layouts of run 17 (*NEAP-TRSV*, Status).
+timing models, parasitics and constraints change. Both levels' B0 ECOs have
+run on the A0 layouts of run 20, and the hand-off holds the views of both
+revisions (*NEAP-TRSV*, Status).
 
 ``make handoff`` writes the views of each revision and level into
 ``build/handoff/<revision>/<level>/``:

@@ -166,7 +166,10 @@ limits require of every port. Run 17 was built with a tenth of the period on
 them in ``func``, which sign-off's constraint check rejects, and that budget
 was taken back (``runs/signoff-top-5.rst``). At half a period, the wires from
 the die edge over a lane to its scan pins, behind the port band's buffer,
-missed by up to 57 ps in runs 15 and 16 (``runs/closure-top-1.rst``).
+missed by up to 57 ps in runs 15 and 16 (``runs/closure-top-1.rst``). Since
+run 20 no setup is timed from the scan inputs in ``func`` (see Timing
+exceptions), and the scan outputs keep their half-period budget: flat timing of
+run 20 reads -16.7 ps on the worst of them at SS.
 
 Chains 0 to 38 hold ``clk`` registers and chain 39 holds the ``hclk``
 registers, so the scan ports are constrained on the clock of their chain before

@@ -112,3 +112,10 @@ equiv-b0-a0-lane:
 
 equiv-b0-a0-top:
 	$(call equiv_netlists,neap_trsv,$(BUILD)/neap_trsv/b0/equiv_a0,$(BUILD)/neap_trsv/b0/a0/final.odb,$(BUILD)/neap_trsv/b0/final.odb,clk hclk,trsv_lane,$(RTL_TOP),$(TOP_MACROS))
+
+# Flat timing of the B0 top with its B0 lanes, at 10 ps of hold uncertainty
+.PHONY: flat-timing-b0
+flat-timing-b0:
+	@$(MAKE) --no-print-directory flat-timing OUT=$(BUILD)/flat_timing_b0 FLAT_SDC=constraints/neap_trsv_b0.sdc \
+	  FLAT_LANE_NETLIST=$(BUILD)/trsv_lane/b0/final.v FLAT_LANE_SPEF=$(BUILD)/trsv_lane/b0/final.spef \
+	  FLAT_TOP_NETLIST=$(BUILD)/neap_trsv/b0/final.v FLAT_TOP_SPEF=$(BUILD)/neap_trsv/b0/final.spef
