@@ -449,3 +449,33 @@ um2, macros and lane blocks included.
      - 0 judged (303 of 1,512 windows)
      - 147,975 (die)
      - ``signoff-top-5.rst``
+   * - closure runs 20 to 22: scan-input false path, test trees after the tree, the lanes fed from the root (21), slew repair again and a smaller routed margin (22); run 20 kept
+     - top (lane rebuilt in 20)
+     - run 20 routed with its ECO; runs 21 and 22 stopped in the ECO on router shorts under the east store macros
+     - -33.7 (run 20)
+     - -1,011 (run 20, 133 ends)
+     - +4.0 (FF), +6.8 (SS)
+     - 4.8% of the die above 100% at global route (run 20)
+     - 0 (run 20)
+     - 147,975 (die)
+     - ``closure-top-2.rst``
+   * - whole sign-off of the lane of run 20
+     - ``trsv_lane``
+     - SIGNOFF PASS, 28 checks
+     - +39.4
+     - 0
+     - +7.9 (FF), +9.4 (SS)
+     - --
+     - 0 judged (52 of 260 windows)
+     - 24,275 (die)
+     - ``signoff-lane-3.rst``
+   * - B0 on the A0 layouts of run 20
+     - both
+     - lane SIGNOFF PASS (29 checks); top B0 routed clean, sign-off in ``signoff-top-6.rst``
+     - +39.4 (lane), -31.8 (top)
+     - 0 (lane)
+     - +2.9 (lane), +2.1 (top) at 10 ps
+     - --
+     - 0
+     - --
+     - ``b0-lane-2.rst``, ``b0-top-2.rst``
