@@ -399,7 +399,12 @@ chain of ``BUFx4f`` until the lane registers come within 4 ps of the mean
 arrival of the top's registers at the slow corner. The last stage is then
 sized for the smallest of the larger gap at either corner, because the chain
 closes about half as much at the fast corner, where wire delay counts for
-more of the tree. The top registers sit about 640 ps deep at the slow corner.
+more of the tree. The top registers sit about 676 ps deep at the slow corner
+(run 20, mean 676.5 ps with 88.8 ps between the earliest and the latest, and
+the lane registers 370 ps behind their pins). Feeding the lanes from the root
+and delaying the top's tree behind one shared chain brought that to 490 ps in
+run 21, but that run failed for other causes and the change was taken back
+(``runs/closure-top-2.rst``).
 Inputs may change right at the mean clock arrival
 (``set_input_delay -min 0``), and in a tree that deep, 5% OCV alone asks for
 30 to 100 ps of hold padding on each input bit. Leaf clusters in which at
