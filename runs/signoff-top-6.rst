@@ -62,3 +62,21 @@ with them. Figures: hold +2.1 ps at FF and +3.9 ps at SS at 10 ps of
 uncertainty, power 518.27 mW, drop 1.72 %, 240 cells added, 216 resized, 39
 moved, 2,301 nets routed again, mutants 26 of 30 and 18 of 20, DRC 0 on 303
 of 1,512 windows.
+
+Second A0 run
+-------------
+
+With the lane signed off again on its GDS, the crossing listed and the
+pending rows of run 20 in place, the A0 top's second whole run ended::
+
+    OPEN  placement    3 of 4 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        41 of 42 items passed
+    OPEN  clocks       15 of 16 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN neap_trsv (not signed off): 25 passed; open: placement, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote its figures to ``runs/signoff.csv``: setup -33.7 ps, hold +4.0 ps,
+power 518.22 mW with each lane at the 97.88 mW of its own run, drop 1.72 %
+on VDD and 1.21 % on VSS (worst in lane 2), register skew 85.8 ps, port skew
+45.35 ps, DRC 0 on 303 of 1,512 windows.

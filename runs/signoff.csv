@@ -11,7 +11,7 @@ neap_trsv,exceptions,11
 neap_trsv,hold_slack_ns,0.003957
 neap_trsv,max_delays_ns,13.4
 neap_trsv,period_ns,0.9
-neap_trsv,power_mw,126.716
+neap_trsv,power_mw,518.224
 neap_trsv,setup_slack_ns,-0.033738
 neap_trsv,synth_cells,30751
 neap_trsv,timed_endpoints,49153
