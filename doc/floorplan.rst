@@ -268,6 +268,15 @@ Output ports that lie more than 40 from their drivers, ``mrb_out_*`` among
 them, get a BUFx12f beside the driver at placement, sized for the wire to
 the pin.
 
+The first-stage band lies below the mouth of the pin channel between the first
+two east store macros (x = 396.6 to 406.6), where global route reads its most
+overflow. The router closes that place in the full route, but no post-route
+change that routed more than a few nets there again closed its route
+(``runs/closure-top-3.rst``), so repairs of the first stage's hops and clock
+leaves cannot be made by ECO. Keeping the stage out of the channel mouth while
+every first-stage register stays within 200 of its pin needs a new pass-through
+plan and its design review.
+
 Routing layers
 --------------
 

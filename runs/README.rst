@@ -479,3 +479,13 @@ um2, macros and lane blocks included.
      - 0
      - --
      - ``b0-lane-2.rst``, ``b0-top-2.rst``
+   * - closure run 23: the ECO trim (SLVT swaps, drivers sized, chains laid out again) on the ECO output of run 20, twelve tries
+     - top
+     - tries 10 and 11 routed clean; tries 2 to 9 and 12 left shorts on M4 below the first east pin channel; not in release 1.0 (branch ``eco-trim``)
+     - +8.9 (try 11, ``--only slack,electrical``)
+     - 0
+     - +4.6
+     - --
+     - 0 (tries 10, 11)
+     - 147,975 (die)
+     - ``closure-top-3.rst``
