@@ -8,7 +8,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Every step, in the order that it runs. A step without a result at the end did not run.
 CI_LEVEL_STEPS := synth floorplan place cts route eco router-drc setup-slack hold-slack equiv early
-CI_STEPS := function-trsv_lane function-neap_trsv \
+CI_STEPS := figure-cases function-trsv_lane function-neap_trsv \
   $(addprefix trsv_lane-,$(CI_LEVEL_STEPS)) views-trsv_lane \
   $(addprefix neap_trsv-,$(CI_LEVEL_STEPS)) floorplan-check
 
@@ -22,13 +22,19 @@ define ci_step
 	if [ $$result = FAIL ]; then tail -n 15 $(CI)/$(1).log | sed 's/^/  | /'; exit 1; fi
 endef
 
-# Judge a figure: step, pending key, figure, test. A miss listed in signoff/pending passes.
+# Judge a figure: step, pending key, figure, test of v against the bound b. A miss
+# listed in signoff/pending passes only while it is no worse than the row's accepted figure.
+CI_PENDING ?= signoff/pending
 define ci_figure
 	@value=$$(cat $(3) 2>/dev/null); \
+	row=$$(grep "^$(2)[[:space:]]" $(CI_PENDING) 2>/dev/null); \
+	accepted=$$(printf '%s\n' "$$row" | sed -n 's/^[^[:space:]]*[[:space:]]*accepted \([-+]*[0-9][0-9.]*\)[^0-9].*/\1/p'); \
 	if [ -z "$$value" ]; then result=FAIL; note="no figure"; \
-	elif awk -v v="$$value" 'BEGIN { exit !($(4)) }'; then result=PASS; note="$$value"; \
-	elif grep -q "^$(2)[[:space:]]" signoff/pending; then result=PASS; note="$$value, listed in signoff/pending"; \
-	else result=FAIL; note="$$value"; fi; \
+	elif awk -v v="$$value" -v b=0 'BEGIN { exit !($(4)) }'; then result=PASS; note="$$value"; \
+	elif [ -z "$$row" ]; then result=FAIL; note="$$value"; \
+	elif [ -z "$$accepted" ]; then result=FAIL; note="$$value, its row in $(CI_PENDING) has no accepted figure"; \
+	elif awk -v v="$$value" -v b="$$accepted" 'BEGIN { exit !($(4)) }'; then result=PASS; note="$$value, listed in $(CI_PENDING) at $$accepted"; \
+	else result=FAIL; note="$$value, worse than $$accepted listed in $(CI_PENDING)"; fi; \
 	echo "$$result $(1) ($$note)" >> $(CI_RESULTS); \
 	echo "ci: $(1) $$result ($$note)"; \
 	[ $$result = PASS ]
@@ -37,11 +43,12 @@ endef
 # Newest saved layout stage of a level
 ci_last_stage = $(firstword $(foreach stage,final eco route cts place floorplan,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
 
-.PHONY: ci ci-function ci-trsv_lane ci-neap_trsv ci-floorplan-check
+.PHONY: ci ci-figure-cases ci-function ci-trsv_lane ci-neap_trsv ci-floorplan-check
 ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(THREADS) threads"
+	-@$(MAKE) --no-print-directory ci-figure-cases
 	@# The function checks run beside the lane's flow, each make serial, because the
 	@# flow's own make calls list their stages in order and must not inherit -j.
 	-@$(MAKE) --no-print-directory -k ci-function & \
@@ -57,6 +64,10 @@ ci:
 	@passed=$$(grep -c '^PASS' $(CI_RESULTS)); failed=$$(grep -c '^FAIL' $(CI_RESULTS)); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Cases of the figure judging above
+ci-figure-cases:
+	$(call ci_step,figure-cases,sh tests/ci/ci_figure_cases.sh)
 
 # Sign-off checks on the sources
 ci-function:
@@ -80,7 +91,7 @@ ci-$(1)-layout:
 	$$(call ci_step,$(1)-eco,$$(MAKE) --no-print-directory eco-$(2))
 	@grep -c 'violation type' $$(firstword $$(wildcard $$(BUILD)/$(1)/flow/reports/asap7/$(1)/base/5_4_eco_drc.rpt) \
 	  $$(BUILD)/$(1)/flow/reports/asap7/$(1)/base/5_route_drc.rpt) > $$(CI)/$(1)-router-drc.figure || true
-	$$(call ci_figure,$(1)-router-drc,ci.$(1).router_drc,$$(CI)/$(1)-router-drc.figure,v == 0)
+	$$(call ci_figure,$(1)-router-drc,ci.$(1).router_drc,$$(CI)/$(1)-router-drc.figure,v <= b)
 
 # The early sign-off run takes the placed design, which holds the taps and
 # costs less to read than the routed one
@@ -90,9 +101,9 @@ ci-$(1)-early:
 
 ci-$(1)-timing:
 	$$(call ci_layout_timing,$(1),$$(call ci_last_stage,$(1)),slow,max)
-	-$$(call ci_figure,$(1)-setup-slack,ci.$(1).setup_slack,$$(CI)/$(1)-slow-max.figure,v >= 0)
+	-$$(call ci_figure,$(1)-setup-slack,ci.$(1).setup_slack,$$(CI)/$(1)-slow-max.figure,v >= b)
 	$$(call ci_layout_timing,$(1),$$(call ci_last_stage,$(1)),fast,min)
-	$$(call ci_figure,$(1)-hold-slack,ci.$(1).hold_slack,$$(CI)/$(1)-fast-min.figure,v >= 0)
+	$$(call ci_figure,$(1)-hold-slack,ci.$(1).hold_slack,$$(CI)/$(1)-fast-min.figure,v >= b)
 endef
 
 $(eval $(call ci_level,trsv_lane,lane))
