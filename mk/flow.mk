@@ -33,6 +33,9 @@ define save_stage
 	  $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(2).def.log 2>&1
 endef
 
+# Scripts of the top's route stage alone
+TOP_ROUTE_SCRIPTS := $(FLOW_SCRIPT_DIR)/route_clean.tcl $(FLOW_SCRIPT_DIR)/route_clean_hook.tcl
+
 # level: short name, design, netlist, SDC, extra floorplan inputs, extra variables
 define level_rules
 $(1)_DIR := $(BUILD)/$(2)
@@ -130,7 +133,7 @@ TOP_BLOCK_VARS := $(PNR_TOP_VARS) BLOCK_VIEW_LEFS=$(abspath $(LANE_VIEWS)/trsv_l
   BLOCK_LATENCY_FAST=$(abspath $(LANE_VIEWS)/trsv_lane_fast.latency)
 
 $(eval $(call level_rules,lane,trsv_lane,$(LANE_NETLIST),$(LANE_SDC),,))
-$(eval $(call level_rules,top,neap_trsv,$(TOP_NETLIST),$(TOP_SDC),$(LANE_VIEW_FILES) $(PNR_TOP_HOOKS),$(TOP_BLOCK_VARS)))
+$(eval $(call level_rules,top,neap_trsv,$(TOP_NETLIST),$(TOP_SDC),$(LANE_VIEW_FILES) $(PNR_TOP_HOOKS) $(TOP_ROUTE_SCRIPTS),$(TOP_BLOCK_VARS)))
 
 # Lane views, one corner a session
 # The typical view serves power at the top; its libraries are named here, since the

@@ -72,3 +72,14 @@ export TEST_TREE_TRUNK_SPAN = 90
 
 # Clock tree and routing
 include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
+
+# End the detailed route at 20 iterations, then route the nets at its violations again
+# with a new seed before the routed repair. Shorts can stay in one gcell column where the
+# lane's scan nets climb from its south port band.
+export DETAILED_ROUTE_END_ITERATION = 20
+export ROUTE_CLEAN_RETRIES = 2
+export ROUTE_CLEAN_REACH = 2
+ifneq ($(ROUTED_REPAIR_HOOK),)
+export ROUTE_REPAIR_SCRIPT := $(ROUTED_REPAIR_HOOK)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_clean_hook.tcl
+endif
