@@ -119,9 +119,13 @@ run                 what it covers                                              
 ``deadlock_abort``  a deadlock and its abort, a 3,000-cycle stream pause, a      1.5 s
                     late lane, an abort in the load, a stream error
 ``core_reset``      ``rst_n`` in the load, the run and the unload                0.3 s
-``ahb``             registers, ERROR responses, writes while ``BUSY``,           0.7 s
-                    ``hresetn`` in a run and right after START, and a write in
-                    the first cycle after ``hresetn`` rises
+``ahb``             registers, ERROR responses, writes while ``BUSY``,           3.2 s
+                    ``hresetn`` in a run and right after START, a write in the
+                    first cycle after ``hresetn`` rises, transfers presented
+                    while ``hresetn`` is low, the counters of a command run
+                    across ``hresetn``, START or a STATUS read as the first
+                    transfer after ``hresetn`` with a command in its load or
+                    run, and ABORT ending 2 to 5 ``hclk`` edges before DONE
 ``pass_boundary``   a START during a held unload, and a load stalled behind it   0.9 s
 ``directed``        the directed cases below, one after another                  10.2 s
 ==================  ===========================================================  ======

@@ -571,6 +571,29 @@ def case_ahb():
         lanes, _ = level_schedule(rows, 0)
         work = Pass(0, count, rows, lanes, seed=1001 + index)
         report_pass(f"pass {index}", work, case.add_pass(work, marker=lambda record: (0, record[4])), case.store)
+
+    def short_pass(count, seed, unload=False):
+        sizes = random_sizes(generator, count)
+        rows = make_rows(generator, sizes, random_deps(generator, count, 0, 0, 3))
+        lanes, _ = level_schedule(rows, 0)
+        return Pass(0, count, rows, lanes, unload=unload, seed=seed)
+
+    # Load held through an AHB reset
+    work = short_pass(12, 1005)
+    report_pass("pass 4", work, case.add_pass(work), case.store)
+
+    # ABORT against the end of the run: a reference pass, then for each of four distances a pass read
+    # around DONE, a pass whose DONE meets the next command's writes, and that next command
+    work = short_pass(16, 1006)
+    for index in range(13):
+        record = case.add_pass(work)
+    report_pass("passes 5 to 17", work, record, case.store)
+
+    # Command held in its load and run through AHB resets, then a clean pass with its unload
+    work = short_pass(20, 1007)
+    report_pass("pass 18", work, case.add_pass(work), case.store)
+    work = short_pass(14, 1008, unload=True)
+    report_pass("pass 19", work, case.add_pass(work), case.store)
     return case
 
 

@@ -43,6 +43,8 @@ module neap_trsv_tb;
   localparam int P_MARK_BEAT = 18;
 
   // Clocks
+  localparam real HCLK_DELAY = 0.37;
+  localparam real HCLK_HALF = 1.25;
   real clk_half = 0.45;
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -54,12 +56,26 @@ module neap_trsv_tb;
   end
 
   initial begin
-    #0.37;
-    forever #1.25 hclk = ~hclk;
+    #HCLK_DELAY;
+    forever #HCLK_HALF hclk = ~hclk;
   end
 
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+
+  // Number the rising edges of hclk from time, so that a process resumed at an edge gets its own edge
+  function automatic int edge_at(realtime moment);
+    return int'((moment - HCLK_DELAY - HCLK_HALF) / (2.0 * HCLK_HALF));
+  endfunction
+
+  function automatic int hclk_edge();
+    return edge_at($realtime);
+  endfunction
+
+  // Time since the last rising edge of clk
+  function automatic real clk_phase();
+    return $realtime - clk_half - 2.0 * clk_half * $floor(($realtime - clk_half) / (2.0 * clk_half));
+  endfunction
 
   // Design
   logic         rst_n = 1'b1;
@@ -389,15 +405,25 @@ module neap_trsv_tb;
     end
   end
 
+  // Edge at which irq last rose
+  int irq_edge = -1;
+  always @(posedge irq) irq_edge = hclk_edge();
+
   // Register access
+
+  // at_edge: the caller is at a rising edge of hclk, and the address phase is sampled at the next one
+  task automatic reg_transfer(logic is_write, logic [7:0] offset, logic [31:0] data, int expect_response,
+                              logic at_edge, output logic [31:0] read_data, output logic error);
+    int previous;
+    previous = u_ahb.error_responses;
+    u_ahb.transfer(is_write, BASE | 32'(offset), 3'd2, data, expect_response, at_edge, read_data);
+    error = u_ahb.error_responses != previous;
+    if (is_write && !error && offset == IRQ_ENABLE) irq_enable = data[2:0];
+  endtask
 
   task automatic reg_access(logic is_write, logic [7:0] offset, logic [31:0] data, int expect_response,
                             output logic [31:0] read_data, output logic error);
-    int previous;
-    previous = u_ahb.error_responses;
-    u_ahb.transfer(is_write, BASE | 32'(offset), 3'd2, data, expect_response, 1'b0, read_data);
-    error = u_ahb.error_responses != previous;
-    if (is_write && !error && offset == IRQ_ENABLE) irq_enable = data[2:0];
+    reg_transfer(is_write, offset, data, expect_response, 1'b0, read_data, error);
   endtask
 
   task automatic reg_write(logic [7:0] offset, logic [31:0] data);
@@ -1050,6 +1076,13 @@ module neap_trsv_tb;
 
     // A write in the first cycle after hresetn rises ends only once its register is out of reset
     write_after_ahb_reset();
+
+    // Commands that run through an AHB reset, ABORT against the end of a run, transfers in AHB reset
+    counters_across_ahb_reset(4);
+    abort_race(5);
+    traffic_in_ahb_reset();
+    start_across_ahb_reset(18);
+    run_pass(19, 8000);
     end_checks();
   endtask
 
@@ -1073,6 +1106,350 @@ module neap_trsv_tb;
     irq_enable = 3'h5;
     reg_expect(IRQ_ENABLE, 32'h5, '1, "first write after hresetn");
     reg_write(IRQ_ENABLE, 32'h7);
+  endtask
+
+  // Hold hresetn low for the given number of hclk edges and release it just after the last of them
+  task automatic hold_ahb_reset(int edges);
+    @(posedge hclk);
+    #0.9;
+    hresetn = 1'b0;
+    repeat (edges) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    irq_enable = '0;
+  endtask
+
+  // Wait for the load phase
+  task automatic wait_load(int timeout);
+    int limit;
+    limit = cycle + timeout;
+    while (!rhs_tready && cycle < limit) @(posedge clk);
+    if (!rhs_tready) fail($sformatf("no load phase (rhs_tready 1) within %0d cycles of START", timeout));
+  endtask
+
+  // Counters of a command that runs through an AHB reset
+  task automatic counters_across_ahb_reset(int index);
+    logic [31:0] value;
+    logic error;
+    int cycles;
+    int columns;
+    int earlier_errors;
+    rhs_stop = pass_word(index, P_RHS_START);
+    configure(index);
+    start(index);
+    wait_load(2000);
+    note($sformatf("AHB reset in the load of pass %0d", index));
+    hold_ahb_reset(6);
+    reg_transfer(1'b0, ID, 32'd0, 0, 1'b1, value, error);
+    if (value !== ID_VALUE) fail($sformatf("first read after hresetn: ID 0x%08h", value));
+    reg_write(IRQ_ENABLE, 32'h7);
+
+    // Send the load and the matrix streams in full
+    rhs_stop = rhs_count;
+    wait_idle(20000, "pass run through an AHB reset");
+    done_cycle = cycle;
+    repeat (6) @(posedge hclk);
+    wait_streams(index, 200, "pass run through an AHB reset");
+    earlier_errors = top_errors;
+    check_counters(index, cycles, columns);
+    if (top_errors != earlier_errors) fail("counters miss the run of a command started before hresetn");
+    reg_expect(IRQ_STATUS, 32'd0, 32'h7, "no interrupt for a command started before hresetn");
+  endtask
+
+  // ABORT against the end of a 16-row run. A reference run gives the number of hclk edges from the
+  // START address phase to the edge D at which DONE is set, which is one edge before irq rises because
+  // irq is registered from IRQ_STATUS. The same pass then runs again with its START at the same phase of
+  // clk, so that D is known, and ABORT is written to end k edges before D.
+  task automatic abort_race(int first);
+    logic [2:0] seen;
+    logic [31:0] ignored;
+    logic error;
+    int start_edge;
+    int lead;
+    int cycles;
+    int columns;
+    real phase;
+    reg_write(IRQ_ENABLE, 32'h1);
+    set_traffic(0, 0, 100);
+
+    // Reference run
+    configure(first);
+    current_pass = first;
+    clear_status();
+    arm_gates(first, 1'b0);
+    irq_edge = -1;
+    @(posedge hclk);
+    start_edge = hclk_edge() + 1;
+    phase = clk_phase();
+    start_cycle = cycle;
+    reg_transfer(1'b1, COMMAND, 32'd1, 0, 1'b1, ignored, error);
+    wait_status(DONE, 1'b0, 4000, seen);
+    lead = irq_edge - 1 - start_edge;
+    check_counters(first, cycles, columns);
+    wait_idle(400, "after the reference pass");
+    note($sformatf("pass %0d: DONE set %0d hclk edges after the START address phase", first, lead));
+
+    for (int k = 2; k <= 5; k++) begin
+      race_pass(first + 3 * k - 5, k, lead, phase, 1'b0, cycles, columns);
+      race_pass(first + 3 * k - 4, k, lead, phase, 1'b1, cycles, columns);
+    end
+    reg_write(IRQ_ENABLE, 32'h7);
+  endtask
+
+  // One run of the race. With writes 0, STATUS is read at edges D+1, D+3, D+5 and D+7. With writes 1,
+  // CONFIG, ROWS and START of the next pass follow from edge D+1, at which irq rises, and then STATUS.
+  // cycles and columns are the figures of the last finished run.
+  task automatic race_pass(int index, int k, int lead, real phase, logic writes, inout int cycles,
+                           inout int columns);
+    logic        write_list [4];
+    logic [31:0] address_list [4];
+    logic [31:0] data_list [4];
+    logic        error_list [4];
+    logic [31:0] value_list [4];
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic        error;
+    logic        done_won;
+    logic        next_started;
+    int          done_edge;
+    int          abort_edge;
+    int          stop;
+    real         offset;
+    string       what;
+    string       refused;
+    what = $sformatf("ABORT ending %0d edges before DONE, STATUS reads", k);
+    if (writes) what = $sformatf("ABORT ending %0d edges before DONE, next command", k);
+
+    configure(index);
+    current_pass = index;
+    clear_status();
+    arm_gates(index, 1'b0);
+
+    // Start at the reference run's phase of clk
+    stop = cycle + 200;
+    do begin
+      @(posedge hclk);
+      offset = clk_phase() - phase;
+      offset -= 2.0 * clk_half * $floor(offset / (2.0 * clk_half) + 0.5);
+    end while ((offset > 0.01 || offset < -0.01) && cycle < stop);
+    if (offset > 0.01 || offset < -0.01) fail($sformatf("%s: no hclk edge at the reference phase of clk", what));
+    done_edge = hclk_edge() + 1 + lead;
+    irq_edge = -1;
+    start_cycle = cycle;
+    reg_transfer(1'b1, COMMAND, 32'd1, 0, 1'b1, ignored, error);
+
+    while (hclk_edge() < done_edge - k - 3) @(posedge hclk);
+    reg_transfer(1'b1, COMMAND, 32'd2, 0, 1'b1, ignored, error);
+    abort_edge = edge_at(u_ahb.last_end);
+    if (abort_edge != done_edge - k) begin
+      fail($sformatf("%s: ABORT ended at edge %0d, %0d edges before the expected DONE", what, abort_edge,
+                     done_edge - abort_edge));
+    end
+
+    while (hclk_edge() < done_edge) @(posedge hclk);
+    if (writes) begin
+      write_list = '{1'b1, 1'b1, 1'b1, 1'b0};
+      address_list = '{BASE | CONFIG, BASE | ROWS, BASE | COMMAND, BASE | STATUS};
+      // Set the pass words one by one, because Verilator evaluates function calls inside an assignment
+      // pattern wrongly
+      data_list = '{32'd0, 32'd0, 32'd1, 32'd0};
+      data_list[0] = 32'(pass_word(index + 1, P_CONFIG));
+      data_list[1] = 32'(pass_word(index + 1, P_COUNT));
+      arm_gates(index + 1, 1'b0);
+    end else begin
+      write_list = '{1'b0, 1'b0, 1'b0, 1'b0};
+      address_list = '{BASE | STATUS, BASE | STATUS, BASE | STATUS, BASE | STATUS};
+      data_list = '{32'd0, 32'd0, 32'd0, 32'd0};
+    end
+    u_ahb.back_to_back(4, write_list, address_list, data_list, error_list, value_list);
+    next_started = writes && !error_list[2];
+    if (next_started) start_cycle = cycle;
+
+    reg_read(IRQ_STATUS, value);
+    done_won = value[0];
+    if (done_won) begin
+      done_cycle = cycle;
+      if (irq_edge - 1 != done_edge) begin
+        fail($sformatf("%s: DONE set at edge %0d, expected at %0d as in the reference run", what, irq_edge - 1,
+                       done_edge));
+      end
+      refused = "";
+      if (writes) begin
+        if (error_list[0]) refused = {refused, " CONFIG"};
+        if (error_list[1]) refused = {refused, " ROWS"};
+        if (error_list[2]) refused = {refused, " START"};
+        if (refused != "") fail($sformatf("%s: ERROR for%s written from the edge at which irq rises", what, refused));
+        if (next_started && !value_list[3][0]) fail($sformatf("%s: STATUS 0x%08h after START", what, value_list[3]));
+        reg_expect(ROWS_DONE, 32'(pass_word(index, P_COUNT)), '1, $sformatf("%s: ROWS_DONE", what));
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          if (error_list[i] || value_list[i][0]) refused = {refused, $sformatf(" D+%0d", 2 * i + 1)};
+        end
+        if (refused != "") fail($sformatf("%s: STATUS reads BUSY after DONE, at edges%s", what, refused));
+        check_counters(index, cycles, columns);
+      end
+      reg_write(IRQ_STATUS, 32'(DONE));
+      repeat (3) @(posedge hclk);
+      note($sformatf("%s: DONE won, set at edge %0d, ABORT ended at %0d", what, irq_edge - 1, abort_edge));
+    end else begin
+      // The abort won: no DONE, ROWS_DONE holds the rows written, the counters keep the last finished run
+      reg_read(ROWS_DONE, value);
+      if (value > 32'(pass_word(index, P_COUNT))) fail($sformatf("%s: ROWS_DONE %0d after the abort", what, value));
+      reg_expect(COLUMNS, 32'(columns), '1, $sformatf("%s: COLUMNS of the last finished run", what));
+      reg_expect(CYCLES, 32'(cycles), '1, $sformatf("%s: CYCLES of the last finished run", what));
+      if (!next_started) begin
+        wait_idle(4000, what);
+        wait_streams(index, 400, what);
+        reg_expect(IRQ_STATUS, 32'd0, 32'h7, $sformatf("%s: no interrupt from the abort", what));
+      end
+      note($sformatf("%s: the abort won, ROWS_DONE %0d, ABORT ended at edge %0d", what, value, abort_edge));
+    end
+
+    // Run the next command, started above or now
+    if (writes) begin
+      current_pass = index + 1;
+      if (!next_started) begin
+        wait_idle(4000, what);
+        configure(index + 1);
+        start(index + 1);
+      end
+      finish_started_pass(index + 1, 4000);
+      reg_read(CYCLES, value);
+      cycles = int'(value);
+      reg_read(COLUMNS, value);
+      columns = int'(value);
+    end else if (done_won) begin
+      wait_idle(400, what);
+    end
+  endtask
+
+  // Transfers from a master outside the AHB reset, which keeps issuing them while hresetn is low
+  task automatic traffic_in_ahb_reset();
+    logic        write_list [8];
+    logic [31:0] address_list [8];
+    logic [31:0] data_list [8];
+    logic [31:0] value;
+    logic        error;
+    int          bad;
+    int          earlier_errors;
+    string       first_bad;
+    string       first;
+    write_list = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    address_list = '{BASE | CONFIG, BASE | ID, BASE | ERROR, BASE | STATUS, BASE | ROWS, BASE | CYCLES,
+                     BASE | IRQ_ENABLE, BASE | ROWS_DONE};
+    data_list = '{32'h7, 32'h0, 32'h3, 32'h0, 32'h5, 32'h0, 32'h7, 32'h0};
+    for (int trial = 0; trial < 2; trial++) begin
+      first = "read of ID";
+      if (trial == 1) first = "write of IRQ_ENABLE";
+      note($sformatf("transfers at every edge of a 12-edge AHB reset, then a %s", first));
+      @(posedge hclk);
+      #0.9;
+      hresetn = 1'b0;
+      u_ahb.traffic(12, write_list, address_list, data_list, bad, first_bad);
+      #0.1;
+      hresetn = 1'b1;
+      irq_enable = '0;
+      if (bad != 0) begin
+        fail($sformatf("AHB reset with transfers: %0d edges after the fourth without OKAY, first %s", bad, first_bad));
+      end
+
+      // First transfer after the release, then every register at its reset value
+      if (trial == 0) begin
+        reg_transfer(1'b0, ID, 32'd0, 0, 1'b1, value, error);
+        if (value !== ID_VALUE) fail($sformatf("first read after an AHB reset with transfers: ID 0x%08h", value));
+      end else begin
+        reg_transfer(1'b1, IRQ_ENABLE, 32'h5, 0, 1'b1, value, error);
+        reg_expect(IRQ_ENABLE, 32'h5, '1, "first write after an AHB reset with transfers");
+        reg_write(IRQ_ENABLE, 32'h0);
+      end
+      earlier_errors = top_errors;
+      check_reset_values(1'b1);
+      if (top_errors != earlier_errors) fail("a transfer issued in AHB reset was taken");
+    end
+    reg_write(IRQ_ENABLE, 32'h7);
+  endtask
+
+  // AHB reset while a command is held in its load or run, with START or a STATUS read as the first
+  // transfer after the release
+  task automatic first_after_ahb_reset(logic start_first, string where);
+    logic [31:0] value;
+    logic error;
+    string first;
+    first = "a read of STATUS";
+    if (start_first) first = "START";
+    note($sformatf("AHB reset with the command %s, then %s", where, first));
+    hold_ahb_reset(6);
+    if (start_first) begin
+      reg_transfer(1'b1, COMMAND, 32'd1, 2, 1'b1, value, error);
+      if (!error) begin
+        fail($sformatf("START as the first transfer after hresetn, with the command %s, answered OKAY", where));
+      end
+    end else begin
+      reg_transfer(1'b0, STATUS, 32'd0, 0, 1'b1, value, error);
+      if (value[2:0] !== 3'b001) begin
+        fail($sformatf("first read after hresetn, with the command %s: STATUS 0x%08h, BUSY expected", where, value));
+      end
+      reg_access(1'b1, COMMAND, 32'd1, 2, value, error);
+      if (!error) fail($sformatf("START after hresetn, with the command %s, answered OKAY", where));
+    end
+
+    // The held command keeps BUSY
+    for (int read = 0; read < 3; read++) begin
+      reg_read(STATUS, value);
+      if (value[2:0] !== 3'b001) begin
+        fail($sformatf("STATUS 0x%08h after hresetn, with the command %s, BUSY expected", value, where));
+        break;
+      end
+    end
+  endtask
+
+  // START refused after an AHB reset until the command started before it has ended
+  task automatic start_across_ahb_reset(int index);
+    logic [31:0] value;
+    logic        reached;
+    int          limit;
+    int          cycles;
+    int          columns;
+    int          earlier_errors;
+    rhs_stop = pass_word(index, P_RHS_START);
+    for (int lane = 0; lane < 4; lane++) mat_stop[lane] = pass_word(index, P_LANE_START + lane);
+    configure(index);
+    start(index);
+    wait_load(2000);
+    first_after_ahb_reset(1'b0, "in its load");
+    first_after_ahb_reset(1'b1, "in its load");
+
+    // Let the load end and hold the matrix streams
+    rhs_stop = rhs_count;
+    limit = cycle + 4000;
+    while (mat_tready != 4'hF && cycle < limit) @(posedge clk);
+    if (mat_tready != 4'hF) fail($sformatf("matrix streams not ready in the run (%b)", mat_tready));
+    first_after_ahb_reset(1'b0, "in its run");
+    first_after_ahb_reset(1'b1, "in its run");
+
+    // Release the streams; BUSY must hold until every beat of the run is taken
+    reg_write(IRQ_ENABLE, 32'h7);
+    for (int lane = 0; lane < 4; lane++) mat_stop[lane] = mat_count[lane];
+    limit = cycle + 8000;
+    do begin
+      reg_read(STATUS, value);
+    end while (value[0] && cycle < limit);
+    if (value[0]) fail("BUSY still 1 after the streams of the command held through hresetn were released");
+    done_cycle = cycle;
+    reached = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      reached &= mat_position[lane] >= pass_word(index, P_LANE_START + lane) + pass_word(index, P_LANE_BEATS + lane);
+    end
+    if (!reached) fail("BUSY read 0 before the command started ahead of hresetn had taken its matrix streams");
+    repeat (6) @(posedge hclk);
+    earlier_errors = top_errors;
+    check_counters(index, cycles, columns);
+    if (top_errors != earlier_errors) fail("counters miss the run of a command held through hresetn");
+    reg_expect(IRQ_STATUS, 32'd0, 32'h7, "no interrupt for a command started before hresetn");
+
+    // The refused STARTs left no command behind
+    wait_cycles(200);
+    reg_expect(STATUS, 32'd0, 32'h7, "after the command held through hresetn");
   endtask
 
   task automatic test_pass_boundary();

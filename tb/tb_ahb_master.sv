@@ -31,6 +31,7 @@ module tb_ahb_master (
   int transfers = 0;
   int error_responses = 0;
   int last_waits = 0;
+  realtime last_end = 0;
   logic idle_select = 1'b0;
 
   // Every transfer has one wait state, and the first after hresetn up to two more
@@ -95,6 +96,7 @@ module tb_ahb_master (
       end
       if (readyout && !resp) begin
         data = rdata;
+        last_end = $realtime;
         break;
       end
       if (!readyout && resp) begin
@@ -106,6 +108,7 @@ module tb_ahb_master (
         end
         error = 1'b1;
         data = 'x;
+        last_end = $realtime;
         break;
       end
       if (readyout && resp) begin
@@ -192,6 +195,63 @@ module tb_ahb_master (
     data_response(kind(1'b0, read_address, 3'd2), error, read_data);
     if (error) fail("pipelined read: ERROR response");
     transfers += 2;
+  endtask
+
+  // Up to four transfers back to back, each address phase in the last cycle of the data phase before it.
+  // The caller is at a rising edge of hclk.
+  task automatic back_to_back(int count, logic is_write [4], logic [31:0] address [4], logic [31:0] data [4],
+                              output logic error [4], output logic [31:0] read_data [4]);
+    address_phase(is_write[0], address[0], 3'd2);
+    @(posedge hclk);
+    while (!readyout) @(posedge hclk);
+    for (int i = 0; i < count; i++) begin
+      if (i + 1 < count) address_phase(is_write[i + 1], address[i + 1], 3'd2);
+      else idle_phase();
+      if (is_write[i]) wdata = data[i];
+      data_response(kind(is_write[i], address[i], 3'd2), error[i], read_data[i]);
+      transfers++;
+      if (error[i]) error_responses++;
+
+      // An ERROR response cancels the address phase behind it, so present it again
+      if (error[i] && i + 1 < count) begin
+        address_phase(is_write[i + 1], address[i + 1], 3'd2);
+        @(posedge hclk);
+        while (!readyout) @(posedge hclk);
+      end
+    end
+  endtask
+
+  // NONSEQ transfers at every edge for count edges, taken from the list in turn, as a master outside
+  // the AHB reset keeps issuing them. The caller has just pulled hresetn low and releases it after the
+  // task returns at the last edge. After the fourth edge the slave must show OKAY with no wait state.
+  task automatic traffic(int count, logic is_write [8], logic [31:0] address [8], logic [31:0] data [8],
+                         output int bad, output string first_bad);
+    int next;
+    next = 0;
+    bad = 0;
+    first_bad = "";
+    sel = 1'b1;
+    trans = NONSEQ;
+    write = is_write[0];
+    addr = address[0];
+    size = 3'd2;
+    for (int edge_index = 1; edge_index <= count; edge_index++) begin
+      @(posedge hclk);
+      if (edge_index > 4 && !(readyout && !resp)) begin
+        if (bad == 0) first_bad = $sformatf("readyout %0b resp %0b at edge %0d", readyout, resp, edge_index);
+        bad++;
+      end
+      if (edge_index == count) break;
+
+      // Move on only when the address phase has been sampled with HREADY high
+      if (readyout) begin
+        #DRIVE;
+        wdata = data[next];
+        next = (next + 1) % 8;
+        write = is_write[next];
+        addr = address[next];
+      end
+    end
   endtask
 
   // Track data phases from the bus itself, so that idle cycles get a zero-wait OKAY

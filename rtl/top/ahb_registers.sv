@@ -2,6 +2,7 @@
 
 module ahb_registers (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        host_rst_n,
   input  logic        crossing_rst_n,
   input  logic        core_reset,
@@ -28,6 +29,7 @@ module ahb_registers (
   input  logic        core_busy,
   input  logic        core_unloading,
   input  logic        snapshot_event,
+  input  logic        snapshot_reported,
   input  logic        snapshot_finished,
   input  logic [31:0] snapshot_cycles,
   input  logic [31:0] snapshot_columns,
@@ -86,14 +88,17 @@ module ahb_registers (
   logic [10:0] rows_done;
   logic        pending_start;
   logic        pending_abort;
+  logic        abort_in_crossing;
   logic        busy;
   logic        start_accepted;
   logic [31:0] read_value;
   logic [2:0]  irq_set;
   logic        irq_q;
 
-  // Decode the address phase; SEQ is taken as NONSEQ, and BUSY as IDLE
-  assign capture = ahb_sel & ahb_trans[1] & ahb_ready;
+  // Decode the address phase; SEQ is taken as NONSEQ, and BUSY as IDLE.
+  // The pin, not the synchronized reset, stops capture, because the response
+  // flops have no reset and hresetn is released synchronously to hclk.
+  assign capture = ahb_sel & ahb_trans[1] & ahb_ready & hresetn;
   assign index = ahb_addr[5:2];
   assign unused_trans = ahb_trans[0];
   assign access_ok = (ahb_size == 3'd2)
@@ -109,7 +114,9 @@ module ahb_registers (
   // Every transfer waits one cycle, a write for its data; a write caught while the
   // synchronized reset is still releasing waits one cycle more
   assign decide = (write_wait & host_rst_n) | write_wait_reset;
-  assign busy = pending_start | pending_abort | command_busy | core_busy;
+  // Leave out an ABORT already in the crossing, whose handshake can outlast the
+  // run that it races; the core's busy covers the command that it ends
+  assign busy = pending_start | pending_abort | (command_busy & ~abort_in_crossing) | core_busy;
   assign refuse = write_bad
                 | (((write_index == INDEX_CONFIG) | (write_index == INDEX_ROWS)) & busy)
                 | ((write_index == INDEX_COMMAND) & core_reset)
@@ -194,6 +201,14 @@ module ahb_registers (
 
   always_ff @(posedge hclk) begin
     if (!crossing_rst_n) begin
+      abort_in_crossing <= 1'b0;
+    end else if (command_send) begin
+      abort_in_crossing <= pending_abort;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!crossing_rst_n) begin
       pending_start <= 1'b0;
       pending_abort <= 1'b0;
     end else if (command_send) begin
@@ -225,8 +240,8 @@ module ahb_registers (
     end
   end
 
-  // Take the run figures when their event arrives; an aborted command
-  // leaves the counters of the last finished run
+  // Take the run figures when their event arrives, also for a command started
+  // before hresetn; an aborted command leaves the counters of the last finished run
   always_ff @(posedge hclk) begin
     if (!host_rst_n) begin
       cycles <= '0;
@@ -242,7 +257,7 @@ module ahb_registers (
   end
 
   // Raise interrupts; a set in the same cycle as a clear wins
-  assign irq_set = {deadlock_event | stream_event, unloaded_event, snapshot_event & snapshot_finished};
+  assign irq_set = {deadlock_event | stream_event, unloaded_event, snapshot_event & snapshot_reported & snapshot_finished};
 
   always_ff @(posedge hclk) begin
     if (!host_rst_n) begin

@@ -74,6 +74,7 @@ module neap_trsv (
   logic              clk_crossing_rst_n;
   logic              host_rst_n;
   logic              core_reset_seen;
+  logic              hclk_core_rst_n;
   logic              hclk_crossing_rst_n;
 
   logic [3:0][255:0] port_mat_tdata;
@@ -179,6 +180,7 @@ module neap_trsv (
   logic              unloading_seen;
   logic              snapshot_event;
   logic              snapshot_finished;
+  logic              snapshot_reported;
   logic [31:0]       snapshot_cycles;
   logic [31:0]       snapshot_columns;
   logic [10:0]       snapshot_rows;
@@ -198,6 +200,7 @@ module neap_trsv (
     .clk_crossing_rst_n  (clk_crossing_rst_n),
     .host_rst_n          (host_rst_n),
     .core_reset_seen     (core_reset_seen),
+    .hclk_core_rst_n     (hclk_core_rst_n),
     .hclk_crossing_rst_n (hclk_crossing_rst_n)
   );
 
@@ -493,7 +496,8 @@ module neap_trsv (
 
   status_crossing u_status_crossing (
     .clk               (clk),
-    .clk_rst_n         (clk_crossing_rst_n),
+    .clk_rst_n         (core_rst_n),
+    .report_rst_n      (clk_crossing_rst_n),
     .busy              (core_busy),
     .unloading         (unload_active | ~sol_slice_empty),
     .command_start     (command_start),
@@ -506,10 +510,11 @@ module neap_trsv (
     .deadlock          (deadlock),
     .stream_error      (stream_error),
     .hclk              (hclk),
-    .hclk_rst_n        (hclk_crossing_rst_n),
+    .hclk_rst_n        (hclk_core_rst_n),
     .busy_seen         (busy_seen),
     .unloading_seen    (unloading_seen),
     .snapshot_event    (snapshot_event),
+    .snapshot_reported (snapshot_reported),
     .snapshot_finished (snapshot_finished),
     .snapshot_cycles   (snapshot_cycles),
     .snapshot_columns  (snapshot_columns),
@@ -522,6 +527,7 @@ module neap_trsv (
   // Serve the registers
   ahb_registers u_registers (
     .hclk              (hclk),
+    .hresetn           (hresetn),
     .host_rst_n        (host_rst_n),
     .crossing_rst_n    (hclk_crossing_rst_n),
     .core_reset        (core_reset_seen),
@@ -542,6 +548,7 @@ module neap_trsv (
     .core_busy         (busy_seen),
     .core_unloading    (unloading_seen),
     .snapshot_event    (snapshot_event),
+    .snapshot_reported (snapshot_reported),
     .snapshot_finished (snapshot_finished),
     .snapshot_cycles   (snapshot_cycles),
     .snapshot_columns  (snapshot_columns),

@@ -11,6 +11,7 @@ module reset_control (
   output logic       clk_crossing_rst_n,
   output logic       host_rst_n,
   output logic       core_reset_seen,
+  output logic       hclk_core_rst_n,
   output logic       hclk_crossing_rst_n
 );
 
@@ -58,17 +59,19 @@ module reset_control (
   end
 
   // Follow the clk side out of reset, so that the hclk side never sends a
-  // command before the clk side can take it
+  // command before the clk side can take it. No reset clears this synchronizer,
+  // so that hresetn never lets CORE_RESET fall early.
   sync_bit #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_core_running_sync (
     .clk   (hclk),
-    .rst_n (host_rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_running)
   );
 
   assign core_reset_seen = ~core_rst_n_hclk | ~core_running;
+  assign hclk_core_rst_n = core_rst_n_hclk;
 
   // Clear both sides of every crossing on either reset
   assign clk_crossing_rst_n = core_rst_n & host_rst_n_clk;

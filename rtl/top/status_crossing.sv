@@ -4,6 +4,7 @@ module status_crossing (
   // clk side
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        report_rst_n,
   input  logic        busy,
   input  logic        unloading,
   input  logic        command_start,
@@ -22,6 +23,7 @@ module status_crossing (
   output logic        busy_seen,
   output logic        unloading_seen,
   output logic        snapshot_event,
+  output logic        snapshot_reported,
   output logic        snapshot_finished,
   output logic [31:0] snapshot_cycles,
   output logic [31:0] snapshot_columns,
@@ -36,9 +38,11 @@ module status_crossing (
   logic unloading_q;
 
   // Report only commands taken since the last reset of either side, so that
-  // a command left running across hresetn ends without an interrupt
+  // a command left running across hresetn ends without an interrupt. Only
+  // this flag sees hresetn; the levels and events below cross in every state
+  // of it, so that the registers show the core from the first cycle after it.
   always_ff @(posedge clk) begin
-    if (!clk_rst_n) begin
+    if (!report_rst_n) begin
       reporting <= 1'b0;
     end else if (command_start) begin
       reporting <= 1'b1;
@@ -48,6 +52,7 @@ module status_crossing (
   // Hold the run figures until the next run ends
   always_ff @(posedge clk) begin
     if (run_end) begin
+      snapshot_reported <= reporting;
       snapshot_finished <= run_finished;
       snapshot_rows <= run_rows;
       if (run_finished) begin
@@ -90,7 +95,7 @@ module status_crossing (
   event_crossing u_snapshot (
     .clk        (clk),
     .clk_rst_n  (clk_rst_n),
-    .pulse      (run_end & reporting),
+    .pulse      (run_end),
     .hclk       (hclk),
     .hclk_rst_n (hclk_rst_n),
     .event_seen (snapshot_event)
