@@ -373,7 +373,9 @@ streams                AXI4-Stream rules at the block's pins (*Interface*).
                        and that ``test_mode`` holds every ``tready`` and
                        ``sol_tvalid`` low.
 memory return bus      ``mrb_out_*`` is ``mrb_in_*`` delayed by exactly two
-                       ``clk`` cycles, in every mode and state of reset.
+                       ``clk`` cycles in ``func``, in every state of reset.
+                       In ``shift`` the two stages are part of the top's
+                       ``clk`` chains, and ``mrb_out_*`` carries chain data.
                        The chip's paths into ``mrb_in_*`` and out of
                        ``mrb_out_*`` have 495 ps each.
 AHB-Lite and ``irq``   AHB-Lite transfers on ``hclk``, each taken with one

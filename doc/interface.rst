@@ -65,8 +65,10 @@ port               dir  width  clock    edge   function
 Pass-through bus
 ----------------
 
-``mrb_out_*`` is ``mrb_in_*`` delayed by exactly two ``clk`` cycles, through
-two flops with no logic and no reset, in every mode and state of reset.
+``mrb_out_*`` is ``mrb_in_*`` delayed by exactly two ``clk`` cycles in
+``func``, through two flops with no logic and no reset, in every state of
+reset. In ``shift`` the two stages are part of the top's ``clk`` chains, and
+``mrb_out_*`` carries chain data.
 
 =================  ===  =====  =======  ======================  ============
 port               dir  width  clock    edge                    function
@@ -197,6 +199,7 @@ bits        field      meaning
                        column
 218         nop        the beat carries no column. Allowed only as the single
                        ``tlast`` beat of a lane that has no row in the pass.
+                       Its other fields are ignored and not checked.
 255:219     reserved   0, ignored
 ==========  =========  =======================================================
 
@@ -207,9 +210,9 @@ sends its off-diagonal blocks first, each block's columns ``j`` = 0 to
 block is legal, and every row has a ``Dinv`` block. ``tlast`` is on the last
 beat of the lane's last row, or on the ``nop`` beat.
 
-Ingress checks every beat. A violation sets the lane's ``sts_error`` and
-``ERROR.STREAM``, and raises the ``ERROR`` interrupt. The pass then goes on
-with unspecified numbers and may not end, and you must abort it. The checks
+Ingress checks every column beat. A violation sets the lane's ``sts_error``
+and ``ERROR.STREAM``, and raises the ``ERROR`` interrupt. The pass then goes
+on with unspecified numbers and may not end, and you must abort it. The checks
 are:
 
 * In a forward pass (``DIR`` = 0), ``col < row`` on an off-diagonal block. In
@@ -301,8 +304,11 @@ offset  name            access        reset         fields
    ``BUSY`` is 1 while a command is pending, loading, running or draining
    after an abort. It is set by the ``START`` write and shows the state of the
    core at all other times. ``UNLOADING`` is 1 while an unload is sending.
-   ``CORE_RESET`` is 1 from the assertion of ``rst_n`` until the second
-   ``hclk`` edge after ``rst_n`` rises, whatever ``hresetn`` does. After any
+   At the end of a run with ``UNLOAD``, ``UNLOADING`` rises one ``clk`` cycle
+   after ``BUSY`` falls, so one read can show both 0. ``UNLOADED`` marks the
+   end of the unload. ``CORE_RESET`` is 1 from the assertion of ``rst_n``
+   until the second ``hclk`` edge after the core leaves reset (the second
+   ``clk`` edge after ``rst_n`` rises), whatever ``hresetn`` does. After any
    reset, ``BUSY`` and ``UNLOADING`` read 0 unless the core is still running
    a command, and ``CORE_RESET`` shows the core reset.
 
@@ -313,7 +319,9 @@ offset  name            access        reset         fields
 
 ``IRQ_ENABLE``
    ``irq`` is the OR of the ``IRQ_STATUS`` bits whose ``IRQ_ENABLE`` bit is 1.
-   It follows a change of either register at the next ``hclk`` edge.
+   ``irq`` follows a write of ``IRQ_STATUS`` or ``IRQ_ENABLE`` at the edge
+   that ends the write, and a core event at the ``hclk`` edge after its
+   ``IRQ_STATUS`` bit is set.
 
 ``ERROR``
    ``DEADLOCK`` is set by the deadlock detector (see *Specification*, section
@@ -355,13 +363,13 @@ transfer ends with OKAY (``ahb_readyout`` 1, ``ahb_resp`` 0), or the ERROR
 response begins (``ahb_readyout`` 0, ``ahb_resp`` 1) and ends in the third
 cycle (``ahb_readyout`` 1, ``ahb_resp`` 1). ``ahb_rdata`` is valid in the
 cycle in which a read ends with OKAY. A write takes effect at the edge that
-ends it. A transfer that gets ERROR changes nothing. The response registers
-have no reset, so that a transfer can be taken at the first edge after
-``hresetn`` rises. While ``hresetn`` is low their sequence ends within four
-``hclk`` edges from any state, including a transfer under way and the
-unknown state after power-up. From the fourth edge at which
-``hresetn`` is low, ``ahb_readyout`` is 1 and ``ahb_resp`` 0 until a transfer
-is taken after the reset.
+ends its last wait state, one edge before the write ends. A transfer that gets
+ERROR changes nothing. The response registers have no reset, so that a
+transfer can be taken at the first edge after ``hresetn`` rises. While
+``hresetn`` is low their sequence ends within four ``hclk`` edges from any
+state, including a transfer under way and the unknown state after power-up.
+From the fourth edge at which ``hresetn`` is low, ``ahb_readyout`` is 1 and
+``ahb_resp`` 0 until a transfer is taken after the reset.
 
 The following transfers get ERROR:
 
@@ -548,11 +556,20 @@ wait, behind an earlier command's unload      the command is dropped, its
                                               streams are drained, and the
                                               earlier unload goes on.
                                               ``ROWS_DONE`` reads 0.
-load                                          the load stops taking rows.
-                                              Words already loaded stay
-                                              written. ``rhs_*`` and the
-                                              lanes' streams are drained.
-                                              ``ROWS_DONE`` reads 0.
+load                                          every beat that ``rhs_*``
+                                              takes up to the fourth ``clk``
+                                              edge after the ``ABORT`` write
+                                              ends is written, and later
+                                              beats are dropped. An
+                                              ``ABORT`` that waits for the
+                                              previous command to cross
+                                              counts from its request
+                                              (*Specification*, section
+                                              "Clocks and resets"). Words
+                                              that are not written keep
+                                              their contents. ``rhs_*`` and
+                                              the lanes' streams are
+                                              drained. ``ROWS_DONE`` reads 0.
 run                                           the lanes drop their work and
                                               drain their streams.
                                               ``ROWS_DONE`` holds the rows
@@ -576,11 +593,14 @@ phase                                         stream ``tready`` goes 0 at
                                               ``tlast``, ``UNLOADING`` reads
                                               0, and ``UNLOADED`` is not
                                               raised
-``rst_n`` asserted around a ``COMMAND``       ERROR if ``CORE_RESET`` reads 1
-write                                         in its data phase. A ``START``
-                                              that ended with OKAY just
-                                              before is dropped with
-                                              ``BUSY``.
+``rst_n`` asserted around a ``COMMAND``       ERROR if ``CORE_RESET`` is 1 at
+write                                         the edge that ends its last
+                                              wait state, normally the first
+                                              cycle of its data phase. A
+                                              ``START`` that ended with OKAY
+                                              and has not reached the core
+                                              when ``rst_n`` is asserted is
+                                              dropped with ``BUSY``.
 ``hresetn`` asserted during a pass            the core goes on to the end of
                                               the command. ``BUSY`` and
                                               ``UNLOADING`` show it, and its
@@ -588,7 +608,13 @@ write                                         in its data phase. A ``START``
                                               error bits are not reported.
 ``hresetn`` asserted during an AHB transfer   the transfer is abandoned and
                                               has no effect unless its data
-                                              phase had ended
+                                              phase had ended. A ``START``
+                                              that has ended with OKAY but
+                                              has not yet reached the core
+                                              (normally at the third ``clk``
+                                              edge after its end) is
+                                              dropped, and ``BUSY`` then
+                                              reads 0.
 first AHB transfer after ``hresetn`` rises    served normally, with up to two
                                               more wait states than usual
 first ``COMMAND`` write after ``CORE_RESET``  served normally

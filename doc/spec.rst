@@ -54,6 +54,8 @@ What the host must do
   single ``nop`` beat with ``tlast``.
 * Drive every stream that a command enables through its ``tlast`` beat, also
   when you abort the command.
+* Reset the masters of the matrix and right-hand-side streams with ``rst_n``,
+  so that they drop ``tvalid`` and start the next command's streams afresh.
 
 The beat formats, the order of beats in a lane's stream and the checks that
 ingress makes are given in *Interface*, section "Stream beats".
@@ -296,10 +298,14 @@ clock      period                            domain
 =========  ================================  ================================
 
 The only crossings are between the registers and the core. A command crosses
-from ``hclk`` to ``clk`` by a four-phase request and acknowledge. Status and
-counters cross as held data qualified by synchronized toggles. The state of
-the core reset reaches ``hclk`` through a reset synchronizer clocked by
-``hclk``. Every crossing is built from the project's synchronizer wrappers.
+from ``hclk`` to ``clk`` by a four-phase request and acknowledge. Its request
+rises at the ``hclk`` edge that ends the ``COMMAND`` write, or, while the
+previous command's handshake is under way, at most eight ``hclk`` edges after
+that command's request. The command reaches the core at the third ``clk`` edge
+after its request rises. Status and counters cross as held data qualified by
+synchronized toggles. The state of the core reset reaches ``hclk`` through a
+reset synchronizer clocked by ``hclk``. Every crossing is built from the
+project's synchronizer wrappers.
 
 Each reset is asserted low, asserted asynchronously and released
 synchronously. ``rst_n`` passes through a reset synchronizer on ``clk`` and
@@ -347,7 +353,7 @@ When ``hresetn`` is asserted and ``rst_n`` is not:
   started before the reset, but the counters still take that command's
   figures when its run ends.
 * The return of the command request to zero is never read as a command, and
-  the crossing is reinitialized in both domains.
+  the command crossing is reinitialized in both domains.
 
 The first transfer after either reset ends is served normally. For
 ``hresetn`` this is the first AHB transfer after the pin rises, and for
@@ -406,11 +412,11 @@ Clock gating
 
 Register groups that load only with a valid bit are clock gated: the FMA
 rows' pipeline stages and slot sets, the broadcast and value-bus registers,
-the read response buffer, the writeback register, the crossbar data registers,
-the scoreboard, and the AHB registers. Each gate is the ``ICGx1_ASAP7_75t_R``
-cell behind the project's clock-gate wrapper, with its test enable on
-``scan_en``, so every flop is clocked in shift. The pass-through bus and the
-stream handshake flops are not gated.
+the read response buffer, the writeback register and the crossbar data
+registers. Each gate is the ``ICGx1_ASAP7_75t_R`` cell behind the project's
+clock-gate wrapper, with its test enable on ``scan_en``, so every flop is
+clocked in shift. The pass-through bus and the stream handshake flops are not
+gated.
 
 Budgets
 =======
@@ -505,16 +511,20 @@ cycles from the start of the run to the last row's ready bit. Both are
 registers (see *Interface*, section "Registers"). The load and the unload are
 outside the window. The peak is 100, one column per lane per cycle. The goal
 is at least 85 on the sustained workload, a pass over 1,024 block rows of 6x6
-blocks from a 27-point 3D stencil (up to 13 off-diagonal blocks a row in the
-lower factor) with rows given to the lanes in a level-scheduled order. The
-testbench prints the figure as ``FIGURE solve_rate_pct N``.
+blocks from a 27-point 3D stencil on a 16 x 8 x 8 grid numbered with x fastest
+(up to 13 off-diagonal blocks a row in the lower factor). Rows are taken in
+order of dependency level and each is dealt to the lane with the fewest
+columns so far, and each row's blocks are sent in the order of their columns'
+levels. The testbench prints the figure as ``FIGURE solve_rate_pct N``.
 
-With the planned stage counts, set ``S`` of row ``r`` is free again about 37
-cycles after row ``r``'s last block starts to issue. Six of the 31 cycles
-after that block go to row ``r``'s own ``Dinv`` columns, so a lane issues
-without a gap when each row has at least about 25 off-diagonal columns (five
-6x6 blocks). Shorter rows leave the array idle for part of the tail and need only finish
-without deadlock.
+A lane spends about four cycles at each row beyond its columns, because the
+row's two reduces each take an issue cycle, the next row initializes its set
+in the cycle after the first reduce, and waits for a free set or for a swap of
+the value buffer's halves add about one more. A row of ``k`` off-diagonal
+columns therefore takes about ``k + n_r + 4`` cycles when its operands are
+ready and ``k`` is at least about 30. Shorter rows take longer than that, and
+at least 34 cycles with 6x6 blocks, because a lane takes only one row at a
+time from its first reduce to its final reduce.
 
 IR drop
 -------
@@ -599,7 +609,11 @@ aborted pass is taken as a row of the next one. A command aborted in its wait
 or load phase has not opened the lanes' streams. Once every lane has taken
 the ``tlast`` of the previous command, the dispatcher starts a pass in the
 lanes and aborts it in the next cycle, and each lane then drains the
-command's stream like that of an aborted run. The store is then left with a
-mix of old and new words, which you must treat as undefined, and you load it
-again. The drain rules and the outcome of an abort in each phase are given in
-*Interface*, sections "Abort" and "Where requests meet".
+command's stream like that of an aborted run. An aborted load writes every
+beat that ``rhs_*`` takes up to the fourth ``clk`` edge after the request of
+the ``ABORT`` rises, normally at the end of its write (see `Clocks and
+resets`_), and drops later beats. An aborted run leaves the rows that it has
+written. Words that are not written keep their contents, and you load the
+store again before the next pass. The drain rules and the outcome of an abort
+in each phase are given in *Interface*, sections "Abort" and "Where requests
+meet".
