@@ -6,8 +6,9 @@ twelve times on the ECO output of run 20. Each try ran the ECO script with its
 routed repair left out, on the saved ECO database of run 20 (the build of
 commit ``3005883``, byte for byte that of CI and of the clean ``make signoff``
 in ``signoff-clean-1.rst``), so that only the trim changed the layout. The
-code is on branch ``eco-trim`` (commits ``738aaf2`` to ``6fa6988``). It is not
-in release 1.0, whose layouts are those of run 20.
+code was on branch ``eco-trim`` (commits ``738aaf2`` to ``6fa6988``), which
+was never merged and is not in this repository, so the trim cannot be rebuilt
+from it. The signed-off layouts never held it.
 
 What the routed layout showed
 -----------------------------
@@ -114,9 +115,9 @@ at x = 370 um puts the farthest one 212 um away. A pass-through plan that keeps
 the stage out of the channel mouth needs the design review that a floorplan
 change asks for, and was not made.
 
-The trim is on branch ``eco-trim``, with the settings of try 11. It is not in
-release 1.0: a layout built with it has not had the whole sign-off runs of
-both revisions.
+The trim, with the settings of try 11, was on branch ``eco-trim`` alone, and
+its commits are not in this repository. No layout built with it has had the
+whole sign-off runs of both revisions.
 
 A whole A0 run of the top on the branch (its ECO stage rebuilt from the routed
 database of run 20, in a worktree that borrowed the lane's build and sign-off
