@@ -410,13 +410,15 @@ data. ``scan_en`` is distributed by a buffer tree.
 Clock gating
 ------------
 
-Register groups that load only with a valid bit are clock gated: the FMA
-rows' pipeline stages and slot sets, the broadcast and value-bus registers,
-the read response buffer, the writeback register and the crossbar data
-registers. Each gate is the ``ICGx1_ASAP7_75t_R`` cell behind the project's
-clock-gate wrapper, with its test enable on ``scan_en``, so every flop is
-clocked in shift. The pass-through bus and the stream handshake flops are not
-gated.
+Register groups that load only with a valid bit are clock gated: the FMA rows'
+pipeline stages and slot sets, the broadcast and value-bus registers, the
+ingress head and spare beats, the diagonal ring's queue and write data, the
+value buffer's write data, the read response buffer, the writeback register,
+the crossbar data registers, the unloader's response entries, and the entries
+and skid registers of the stream slices. Each gate is the
+``ICGx1_ASAP7_75t_R`` cell behind the project's clock-gate wrapper, with its
+test enable on ``scan_en``, so every flop is clocked in shift. The
+pass-through bus and the stream handshake flops are not gated.
 
 Budgets
 =======
