@@ -302,8 +302,9 @@ offset  name            access        reset         fields
 
 ``STATUS``
    ``BUSY`` is 1 while a command is pending, loading, running or draining
-   after an abort. It is set by the ``START`` write and shows the state of the
-   core at all other times. ``UNLOADING`` is 1 while an unload is sending.
+   after an abort. A ``START`` write sets it until the command has crossed to
+   the core, and an ``ABORT`` write until the ``ABORT`` enters the crossing.
+   At all other times it shows the state of the core. ``UNLOADING`` is 1 while an unload is sending.
    At the end of a run with ``UNLOAD``, ``UNLOADING`` rises one ``clk`` cycle
    after ``BUSY`` falls, so one read can show both 0. ``UNLOADED`` marks the
    end of the unload. ``CORE_RESET`` is 1 from the assertion of ``rst_n``
