@@ -255,7 +255,10 @@ ns between the stages and 0.24 ns from the second stage to ``mrb_out_*``. The
 stages are placed to match it. The first-stage registers are fixed in a band
 21.6 wide whose east side stands 130 in from the east edge, and the second
 stage in the same band 100 in from the west edge, both in the rows nearest to
-mid-height. Every other site of a band stays empty for buffers. The hop
+mid-height. Every other slot of a row stays empty for buffers, and odd rows
+start one slot further in, so that the registers stand in a checkerboard. In
+stacked columns, the D and SI pins on M2 of every row met in one track, where
+the router left shorts. The hop
 between the stages is then about 290 long. The nets between the stages, and
 the repeaters that repair adds on them, are held to M4 to M7, because on the
 spine's lower layers the hop missed by 326 ps at global route.

@@ -54,7 +54,9 @@ proc port_registers { block pattern } {
 }
 
 # Free slots of a row band next to one edge, nearest to mid-height first
-# Every other slot is left empty, for port buffers now and for B0 later.
+# Every other slot is left empty, for port buffers now and for B0 later. Odd rows
+# start one slot further in, so that no two flops stack in one column: a column
+# of D and SI pins on M2 left the router shorts at their access in one track.
 proc edge_slots { block x_low x_high slot_width count center_y } {
   set low [to_dbu $x_low]
   set high [to_dbu $x_high]
@@ -77,8 +79,10 @@ proc edge_slots { block x_low x_high slot_width count center_y } {
   foreach entry [lsort -real -index 0 $rows] {
     set row [lindex $entry 1]
     set y [[$row getBBox] yMin]
+    set row_index [expr { $y / [[$row getBBox] dy] }]
     set spans [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]
-    for { set x $low } { $x + $width <= $high } { incr x [expr { 2 * $width }] } {
+    set start [expr { $low + $row_index % 2 * $width }]
+    for { set x $start } { $x + $width <= $high } { incr x [expr { 2 * $width }] } {
       set free 1
       foreach span $spans {
         if { $x < [lindex $span 1] && $x + $width > [lindex $span 0] } {
