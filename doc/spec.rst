@@ -571,9 +571,13 @@ The RTL is frozen at commit ``f595cf9``, the last change that the routed
 layouts called for (the clock-gate enables of the stream slices, see
 *Top routing, second round* in the run records). Later changes to the RTL
 need a reason from a failing test or a sign-off miss, and are listed with
-their commit in the README. The one change since the freeze takes out the held
-sums of elements 0 and 1 in the lane's broadcast unit, which a proof showed no
-column ever reads (*Verification*, Proof of the broadcast's held sums).
+their commit in the README. Two changes have been made since the freeze. The
+first takes out the held sums of elements 0 and 1 in the lane's broadcast
+unit, which a proof showed no column ever reads (*Verification*, Proof of the
+broadcast's held sums). The second mends the top's register block and status
+crossing around ``hresetn`` and the race of an ``ABORT`` with the end of a
+run, after four failing tests of the ``ahb`` run. It leaves the lane as it
+was.
 
 Size of the FMA array
 ---------------------

@@ -119,7 +119,7 @@ run                 what it covers                                              
 ``deadlock_abort``  a deadlock and its abort, a 3,000-cycle stream pause, a      1.5 s
                     late lane, an abort in the load, a stream error
 ``core_reset``      ``rst_n`` in the load, the run and the unload                0.3 s
-``ahb``             registers, ERROR responses, writes while ``BUSY``,           3.2 s
+``ahb``             registers, ERROR responses, writes while ``BUSY``,           2.2 s
                     ``hresetn`` in a run and right after START, a write in the
                     first cycle after ``hresetn`` rises, transfers presented
                     while ``hresetn`` is low, the counters of a command run
@@ -131,7 +131,9 @@ run                 what it covers                                              
 ==================  ===========================================================  ======
 
 The twelve runs take about 19 s together at the top and 21 s at the lane
-level, against the limit of 40 s.
+level, against the limit of 40 s. The ``ahb`` time is that of commit
+``d6b11f0``, measured beside layout and sign-off runs, in which the twelve
+runs took 34 s together.
 
 Directed run
 ============
