@@ -481,7 +481,7 @@ um2, macros and lane blocks included.
      - ``b0-lane-2.rst``, ``b0-top-2.rst``
    * - closure run 23: the ECO trim (SLVT swaps, drivers sized, chains laid out again) on the ECO output of run 20, twelve tries
      - top
-     - tries 10 and 11 routed clean; tries 2 to 9 and 12 left shorts on M4 below the first east pin channel; not in release 1.0 (branch ``eco-trim``)
+     - tries 10 and 11 routed clean; tries 2 to 9 and 12 left shorts on M4 below the first east pin channel; on branch ``eco-trim``, whose commits are not in this repository
      - +8.9 (try 11, ``--only slack,electrical``)
      - 0
      - +4.6
@@ -489,3 +489,13 @@ um2, macros and lane blocks included.
      - 0 (tries 10, 11)
      - 147,975 (die)
      - ``closure-top-3.rst``
+   * - register block relayout, runs 24 to 27: RTL of ``d6b11f0``, route-clean step (25 on), pass-through registers in a checkerboard (27); run 27 kept
+     - top (lane rebuilt, unchanged)
+     - runs 24 and 26 stopped in detailed route on shorts, run 25 lost at a machine stop; run 27 signed off in A0 and B0 (both OPEN on port skew and the placement tool row, B0 also on three outputs and three slew pins; drc still running when recorded)
+     - met in sign-off (run 27); -2.8 at global route (26)
+     - 0 (run 27)
+     - met (run 27)
+     - --
+     - 369 (24), 8 (26), 0 (27)
+     - 147,975 (die)
+     - ``registers-reset-1.rst``
