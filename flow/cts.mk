@@ -28,11 +28,15 @@ ifeq ($(DESIGN_NAME),neap_trsv)
 export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_R
 endif
 
-# Input port registers of the top, clocked early in place of hold buffers
-# A lead of 40 ps put the first pass-through stage 122.7 ps before the latest register
-# of clk, over the 120 ps skew limit.
+# Input port registers of the top, clocked early in place of most hold buffers
+# The lead is counted at the fast corner from the mean arrival of the registers of the
+# cluster's clock, and the window bounds it at the slow corner, where sign-off holds the
+# port registers within 45 ps of that mean. On the routed top of run 27, input paths met
+# hold at the fast corner with their registers at the mean but for 139 of 2,746, by up
+# to 9.6 ps, which hold repair pads.
 ifeq ($(DESIGN_NAME),neap_trsv)
-export PORT_CLOCK_LEAD = 30
+export PORT_CLOCK_LEAD = 12
+export PORT_CLOCK_WINDOW = 34
 endif
 export PORT_CLOCK_SKIP = clk hclk rst_n hresetn scan_en test_mode scan_in*
 

@@ -386,14 +386,52 @@ proc port_registers { skip } {
   return [dict values $found]
 }
 
+# Mean clock arrival of the top's own registers in one scene, without macros and lanes
+proc register_mean { scene { clock clk } } {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if { [regexp {^(fakeram|trsv_lane)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set arrival [clock_arrival [get_full_name $pin] $scene]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return [mean $arrivals]
+}
+
+# Move each cluster to the tap nearest PORT_CLOCK_LEAD before the registers' mean at the
+# fast corner, where hold binds, and never further than PORT_CLOCK_WINDOW before it at
+# the slow one, where sign-off holds port registers within 45 ps of the mean. The lead
+# grows about twice from the fast corner to the slow one. Counted from each cluster's own
+# arrival instead, a lead of 30 ps put clusters that the tree had already clocked early
+# 82 ps before the mean at the slow corner. Hold repair pads the inputs that the lead
+# leaves short.
 set port_lead [expr { [info exists ::env(PORT_CLOCK_LEAD)] ? $::env(PORT_CLOCK_LEAD) : 0 }]
 if { $port_lead > 0 } {
+  set targets [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set mean_fast [register_mean fast $name]
+    set mean_slow [register_mean slow $name]
+    dict set targets $name [list [expr { $mean_fast - $port_lead }] \
+      [expr { $mean_slow - $::env(PORT_CLOCK_WINDOW) }]]
+    puts [format "Clock tree: %s port clusters aimed at %.1f ps fast, no earlier than %.1f ps slow;\
+      registers' mean %.1f ps fast, %.1f ps slow" $name {*}[dict get $targets $name] $mean_fast $mean_slow]
+  }
   set clusters [dict create]
+  set cluster_clock [dict create]
   foreach register [port_registers $::env(PORT_CLOCK_SKIP)] {
     set net [[$register findITerm CLK] getNet]
     dict incr clusters $net
+    set clocks [get_property [get_pins "[$register getName]/CLK"] clocks]
+    if { [llength $clocks] == 1 } {
+      dict set cluster_clock $net [get_name [lindex $clocks 0]]
+    }
   }
   set moved 0
+  set kept 0
   dict for { leaf count } $clusters {
     set driver [net_driver $leaf]
     if { $driver == "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
@@ -403,7 +441,15 @@ if { $port_lead > 0 } {
     foreach iterm [$leaf getITerms] {
       incr sinks [$iterm isInputSignal]
     }
-    if { $count < 0.5 * $sinks } {
+    if { $count < 0.5 * $sinks || ![dict exists $cluster_clock $leaf] } {
+      continue
+    }
+    lassign [dict get $targets [dict get $cluster_clock $leaf]] target floor
+    set pin "[$driver getName]/Y"
+    set current [clock_arrival $pin fast]
+    set current_slow [clock_arrival $pin slow]
+    if { $current eq "" || $current_slow eq "" || $current <= $target } {
+      incr kept
       continue
     }
 
@@ -417,9 +463,7 @@ if { $port_lead > 0 } {
       set root [[$above findITerm A] getNet]
     }
     set below [buffered_nets $leaf]
-    set current [clock_arrival "[$driver getName]/Y" $lead_scene]
-    set target [expr { $current - $port_lead }]
-    set offset [expr { $current - [clock_arrival "[$driver getName]/A" $lead_scene] }]
+    set offset [expr { $current - [clock_arrival "[$driver getName]/A" fast] }]
     lassign [pin_center_um [$driver findITerm A]] x y
 
     set ranked {}
@@ -431,7 +475,7 @@ if { $port_lead > 0 } {
       if { $tap_driver == "NULL" } {
         continue
       }
-      set arrival [clock_arrival "[$tap_driver getName]/Y" $lead_scene]
+      set arrival [clock_arrival "[$tap_driver getName]/Y" fast]
       if { $arrival eq "" } {
         continue
       }
@@ -439,24 +483,36 @@ if { $port_lead > 0 } {
       lassign [nearest_point $points $x $y] distance
       lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.05 * $distance }] $net]
     }
-    set best [list [[$driver findITerm A] getNet] [expr { abs($current - $target) }]]
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+
+    # Keep the best tap whose slow arrival stays within the window
+    set original [[$driver findITerm A] getNet]
+    set best [list $original [expr { abs($current - $target) }]]
+    if { $current_slow < $floor } {
+      set best [list $original 1e30]
+    }
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
       set net [lindex $candidate 1]
       [$driver findITerm A] connect $net
       estimate_parasitics -placement
-      set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
-      if { $arrival ne "" && abs($arrival - $target) < [lindex $best 1] } {
+      set arrival [clock_arrival $pin fast]
+      set arrival_slow [clock_arrival $pin slow]
+      if { $arrival ne "" && $arrival_slow ne "" && $arrival_slow >= $floor && \
+             abs($arrival - $target) < [lindex $best 1] } {
         set best [list $net [expr { abs($arrival - $target) }]]
       }
     }
     [$driver findITerm A] connect [lindex $best 0]
     estimate_parasitics -placement
-    set arrival [clock_arrival "[$driver getName]/Y" $lead_scene]
-    incr moved
-    puts [format "Clock tree: %s (%d of %d sinks behind ports) from %.1f to %.1f ps" \
-      [$driver getName] $count $sinks $current $arrival]
+    if { [lindex $best 0] ne $original } {
+      incr moved
+    } else {
+      incr kept
+    }
+    puts [format "Clock tree: %s (%d of %d sinks behind ports) from %.1f to %.1f ps fast,\
+      %.1f to %.1f ps slow" [$driver getName] $count $sinks $current [clock_arrival $pin fast] \
+      $current_slow [clock_arrival $pin slow]]
   }
-  puts "Clock tree: $moved leaf clusters of port registers moved $port_lead ps earlier"
+  puts "Clock tree: $moved leaf clusters of port registers moved early, $kept kept"
 }
 
 # Buffer each clock port in the port band beside its pin
@@ -492,19 +548,6 @@ if { [info exists ::env(CLOCK_PORT_BUFFER)] && $band_group != "NULL" } {
 # whose port budgets count from the mean over both levels, missed on the port paths.
 # A buffer chain ahead of each lane pin closes the gap, and its last stage is sized for
 # the smaller of the larger gap at SS and FF.
-proc register_mean { scene } {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if { [regexp {^(fakeram|trsv_lane)} [get_property [get_cells -of_objects $pin] ref_name]] } {
-      continue
-    }
-    set arrival [clock_arrival [get_full_name $pin] $scene]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
-    }
-  }
-  return [mean $arrivals]
-}
 
 if { [info exists ::env(BLOCK_LATENCY_SLOW)] && $::env(BLOCK_LATENCY_SLOW) ne "" } {
   set latency [dict create]
