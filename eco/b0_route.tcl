@@ -34,13 +34,19 @@ proc read_parasitics { file } {
   }
 }
 
-# Worst slack over every path group
+# Worst slack over every path group, with its end
 proc worst_slack { side scene } {
-  set slacks [lmap path [find_timing_paths -path_delay $side -scenes $scene] { get_property $path slack }]
-  if { [llength $slacks] == 0 } {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $scene] {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < [lindex $worst 0] } {
+      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if { $worst eq "" } {
     return "none"
   }
-  return [format %.2f [tcl::mathfunc::min {*}$slacks]]
+  return [format "%.2f ps (%s)" {*}$worst]
 }
 
 # Pins over their slew limit less a margin in percent at a scene, as {pin limit slew}
@@ -109,7 +115,7 @@ proc figures { tag mode } {
         set worst_signal [expr { max($worst_signal, $slew) }]
       }
     }
-    puts [format "B0 %s %s %s: setup %s ps, hold %s ps at %d ends, slew over limit at %d signal\
+    puts [format "B0 %s %s %s: setup %s, hold %s at %d ends, slew over limit at %d signal\
       pins (worst %.1f ps) and %d clock pins (worst %.1f ps)" $tag $mode $scene \
       [worst_slack max $scene] [worst_slack min $scene] [dict size [hold_ends $scene]] \
       $signal $worst_signal $clock $worst_clock]
@@ -194,6 +200,62 @@ proc route_nets { report } {
     close $channel
   }
   return $count
+}
+
+# Size up the buffer that drives each net over its limit, before any buffer is added
+# A stronger driver sharpens a long net's edges without the delay of new buffers: five
+# buffers that slew repair strung on a port net of the top cost its output 95 ps on
+# run 27. A driver takes the smallest of B0_SIZE_UP_CELLS, in its own threshold
+# voltage, that brings every pin of its net under the limit less the margin, or the
+# largest if none does; a driver that is kept or is no buffer stays as it is.
+proc size_up_drivers { nets } {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver "NULL"
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if { $driver == "NULL" || [$driver isDoNotTouch] || [llength $loads] == 0 || \
+           ![regexp {^(BUFx[0-9a-z]+|HB[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> cell vt] } {
+      continue
+    }
+    set original [$driver getMaster]
+    set sizes $::env(B0_SIZE_UP_CELLS)
+    set start [expr { [lsearch -exact $sizes $cell] + 1 }]
+    set chosen $original
+    foreach size [lrange $sizes $start end] {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      if { $master == "NULL" } {
+        continue
+      }
+      $driver swapMaster $master
+      set chosen $master
+      set worst 0.0
+      foreach load $loads {
+        set pin [get_pins -quiet $load]
+        if { $pin ne "" } {
+          set worst [expr { max($worst, [get_property $pin slew_max]) }]
+        }
+      }
+      if { $worst <= $::env(B0_SIZE_UP_SLEW) } {
+        break
+      }
+    }
+    if { $chosen ne $original } {
+      incr sized
+    }
+  }
+  return $sized
 }
 
 # Count what B0 must still mend in both modes
@@ -285,6 +347,12 @@ for { set round 1 } { $round <= $::env(B0_ROUNDS) } { incr round } {
   }
   global_route -start_incremental
 
+  # Size up the drivers, and keep for buffering the nets that are still over
+  # The timer reads the sized drivers on the extracted wires, which slew repair, with
+  # wires of its own estimate, would buffer again.
+  puts "B0 round $round: [size_up_drivers $over] drivers sized up"
+  set over [slew_nets]
+
   # Repair slew on the nets near or over the limit alone
   # Free, repair_design also buffers nets into or over a hardened block for sharper
   # edges, which no limit asks for, and crowds the routed spine. The other signal nets
@@ -297,12 +365,18 @@ for { set round 1 } { $round <= $::env(B0_ROUNDS) } { incr round } {
       lappend held $net
     }
   }
+  puts "B0 round $round: [llength $over] nets left for slew repair"
   unset_case_analysis [all_inputs]
   repair_design -slew_margin $::env(B0_SLEW_MARGIN) {*}[step_args B0_DESIGN_ARGS]
   read_mode func
   foreach net $held {
     $net setDoNotTouch 0
   }
+
+  # Win back the setup that the slew repair took
+  # Buffers strung on a long port net cost an output path of the top 150 ps on run 27.
+  # No buffer is taken out and no cell moves, so A0's cells stay where they are.
+  repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -skip_last_gasp {*}[step_args B0_SETUP_ARGS]
 
   # Repair hold with setup held
   repair_timing -hold -setup_margin $::env(B0_SETUP_MARGIN) -hold_margin $::env(B0_HOLD_MARGIN) \

@@ -5,11 +5,15 @@
 # Slew margin in percent of each limit, hold and setup margins in ps, most buffers in
 # percent of the cells, most rounds of repair and routing, furthest move in um, the
 # delay cell that pads the ends that repair leaves with its delay at the fast corner in
-# ps, and the retries of each detailed route with the reach in um around a violation
-# whose nets are routed again
-B0_SETTINGS := B0_SLEW_MARGIN=8 B0_HOLD_MARGIN=3 B0_SETUP_MARGIN=5 B0_BUFFER_PERCENT=2 \
+# ps, the retries of each detailed route with the reach in um around a violation whose
+# nets are routed again, and the buffer sizes that a driver of a net over its limit
+# may take, with the slew in ps that they aim at
+# The margin of 12 % allows for sign-off's extraction, which read 115.7 ps on a pin of
+# the B0 top of run 27 that the ECO's own read under 110 ps with a margin of 8 %.
+B0_SETTINGS := B0_SLEW_MARGIN=12 B0_HOLD_MARGIN=3 B0_SETUP_MARGIN=5 B0_BUFFER_PERCENT=2 \
   B0_ROUNDS=4 B0_MOVE_LIMIT=10 B0_PAD_CELL=HB1xp67_ASAP7_75t_R B0_PAD_DELAY=15 \
-  B0_ROUTE_RETRIES=3 B0_ROUTE_REACH=1
+  B0_ROUTE_RETRIES=3 B0_ROUTE_REACH=1 \
+  B0_SIZE_UP_CELLS="BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f" B0_SIZE_UP_SLEW=95
 
 # Limits of the B0 checks
 B0_LIMITS := B0_ADDED_LIMIT=3 B0_MOVE_LIMIT=10 B0_HOLD_LIMIT=7
