@@ -13,6 +13,7 @@ LANE_VIEWS := $(LANE_DIR)/abstract
 FLOW_SCRIPT_DIR := flow/scripts
 COMMON_SCRIPTS := flow/common.mk $(FLOW_SCRIPT_DIR)/layout_util.tcl
 include flow/eco.mk
+include flow/eco_test.mk
 
 .PHONY: FORCE
 FORCE:
@@ -60,7 +61,8 @@ $(BUILD)/$(2)/keys/cts.key: FORCE
 $(BUILD)/$(2)/keys/route.key: FORCE
 	$$(call update_key,flow/route.mk $(FLOW_SCRIPT_DIR)/grt_pre.tcl $(FLOW_SCRIPT_DIR)/grt_post.tcl $(PNR_ROUTE_HOOKS),)
 $(BUILD)/$(2)/keys/eco.key: FORCE
-	$$(call update_key,$(FLOW_SCRIPT_DIR)/eco_route.tcl flow/eco.mk $(PNR_ECO_HOOKS),$$(ECO_$(1)))
+	$$(call update_key,$(FLOW_SCRIPT_DIR)/eco_route.tcl flow/eco.mk $(PNR_ECO_HOOKS) \
+	  $$(if $$(ECO_$(1)),$(ECO_TEST_FILES)),$$(ECO_$(1)))
 $(BUILD)/$(2)/keys/final.key: FORCE
 	$$(call update_key,$(FLOW_SCRIPT_DIR)/final_timing.tcl $(FLOW_SCRIPT_DIR)/final_layers.tcl,)
 
@@ -88,6 +90,8 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/grt.odb
 $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/route.odb $(BUILD)/$(2)/keys/eco.key
 	$$(if $$(ECO_$(1)),$$($(1)_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT_DIR)/eco_route.tcl) \
 	  ECO_INPUT=$(abspath $(BUILD)/$(2)/route.odb) $$(ECO_SETTINGS) $$(PNR_ECO_VARS) RUN_LOG_NAME_STEM=5_4_eco,cp $(BUILD)/$(2)/route.odb $$($(1)_RESULTS)/5_route.odb)
+	$$(if $$(ECO_$(1)),$$($(1)_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT_DIR)/eco_test_slew.tcl) \
+	  $$(ECO_TEST_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_test)
 	$$(call save_stage,$$($(1)_RESULTS)/5_route.odb,$(BUILD)/$(2)/eco)
 
 $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/eco.odb $(BUILD)/$(2)/keys/final.key
