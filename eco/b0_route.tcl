@@ -317,6 +317,26 @@ foreach net [$block getNets] {
 }
 puts "B0: [llength $kept_cells] registers, macros, fixed and clock tree cells and\
   [llength $kept_nets] clock nets kept"
+
+# Lock the clock tree's cells in place for the whole ECO
+# Sizing a cell up shifts its neighbours to make room, and a kept flag alone did not
+# stop that: on the top of run 28 a clock buffer moved one row. Registers stay free to
+# shift, since with them locked too the lane's slew repair left a pin at 178.6 ps.
+set pinned {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] eq "CLOCK" } {
+      $inst setPlacementStatus LOCKED
+      lappend pinned $inst
+      break
+    }
+  }
+}
+puts "B0: [llength $pinned] clock tree cells locked in place"
 remove_fillers
 
 # Repair, legalize and route again in rounds, each on the routes of the round before
@@ -491,6 +511,9 @@ foreach name [lsort -unique $opened] {
 }
 foreach object [concat $kept_cells $kept_nets] {
   $object setDoNotTouch 0
+}
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
 }
 
 # Fill and connect the supplies
