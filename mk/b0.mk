@@ -15,12 +15,6 @@ B0_SETTINGS := B0_SLEW_MARGIN=12 B0_HOLD_MARGIN=3 B0_SETUP_MARGIN=5 B0_BUFFER_PE
   B0_ROUTE_RETRIES=3 B0_ROUTE_REACH=1 \
   B0_SIZE_UP_CELLS="BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f" B0_SIZE_UP_SLEW=95
 
-# The top's slew margin
-# On the B0 top of run 28, sign-off read 110.6 ps at the end of a 100 um M7 net from a
-# port band buffer (load_slew38687/A), which the ECO's own timing read under the limit
-# less 12 %; the top's long port nets take a margin of 20 %.
-B0_SETTINGS_top := B0_SLEW_MARGIN=20
-
 # Limits of the B0 checks
 B0_LIMITS := B0_ADDED_LIMIT=3 B0_MOVE_LIMIT=10 B0_HOLD_LIMIT=7
 
@@ -42,7 +36,7 @@ $(BUILD)/$(2)/b0/final.gds: $(BUILD)/$(2)/b0/a0/final.odb eco/b0_route.tcl const
 	rm -rf $(BUILD)/$(2)/b0/flow
 	$$($(1)_B0_FLOW) run RUN_SCRIPT=$(abspath eco/b0_route.tcl) RUN_LOG_NAME_STEM=5_4_b0 \
 	  B0_INPUT=$(abspath $(BUILD)/$(2)/b0/a0/final.odb) B0_SPEF=$(abspath $(BUILD)/$(2)/b0/a0/6_final.spef) \
-	  B0_SDC=$(abspath constraints/$(2)_b0.sdc) $(B0_SETTINGS) $$(B0_SETTINGS_$(1)) $(PNR_B0_VARS)
+	  B0_SDC=$(abspath constraints/$(2)_b0.sdc) $(B0_SETTINGS) $(PNR_B0_VARS)
 	$$($(1)_B0_FLOW) PRE_FINAL_REPORT_TCL=$(abspath flow/scripts/final_layers.tcl) do-finish do-gds
 	$$(call save_stage,$$($(1)_B0_RESULTS)/6_final.odb,$(BUILD)/$(2)/b0/final)
 	cp $$($(1)_B0_RESULTS)/6_final.v $(BUILD)/$(2)/b0/final.v
@@ -87,7 +81,7 @@ TOP_B0_BLOCK_VARS := BLOCK_VIEW_LEFS=$(abspath $(LANE_B0_VIEWS)/trsv_lane.lef) \
   BLOCK_LATENCY_SLOW=$(abspath $(LANE_B0_VIEWS)/trsv_lane_slow.latency) \
   BLOCK_LATENCY_FAST=$(abspath $(LANE_B0_VIEWS)/trsv_lane_fast.latency)
 
-$(eval $(call b0_rules,top,neap_trsv,$(LANE_B0_VIEW_FILES) mk/b0.mk,$(TOP_B0_BLOCK_VARS)))
+$(eval $(call b0_rules,top,neap_trsv,$(LANE_B0_VIEW_FILES),$(TOP_B0_BLOCK_VARS)))
 
 .PHONY: b0 b0-views-lane
 b0: b0-lane b0-top
