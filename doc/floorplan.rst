@@ -303,13 +303,25 @@ The top has an ECO stage between routing and the final stage
 (``make eco-top``, ``flow/scripts/eco_route.tcl``). It reads the saved
 routed database and times it on its extracted wires with the project's
 constraints, so that the port budgets count from the routed tree as in
-sign-off. The nets over the slew limit less 8% that earlier steps kept from
+sign-off. The nets over the slew limit that earlier steps kept from
 repair (port nets that feed buffers alone, the test trees) are opened for the
 ECO, and the router's routed repair mends slew, then hold to 6 ps and setup
 to 5 ps, and routes the changed nets again on the routed wires, in up to
-eight rounds; fillers are laid anew. The lane's stage is a copy of its routed
-database, so its signed-off layout goes on unchanged. The B0 revision's ECO
-is to start from this stage.
+eight rounds; fillers are laid anew. That repair times the functional mode,
+whose case analysis leaves the ``scan_en`` and ``test_mode`` trees no slew,
+while sign-off judges every net with the test ports free. A second step
+(``flow/scripts/eco_test_slew.tcl``) therefore times the result with the test
+ports free and sizes up the buffer that drives each net over the limit, to
+the smallest buffer that brings the net under 140 ps, legalizes the sized
+cells with all others locked, and routes their nets again. The lane's stage is
+a copy of its routed database, so its signed-off layout goes on unchanged.
+
+The B0 ECO (``eco/b0_route.tcl``) starts from the final A0 database of each
+level. In each round it sizes up the buffer that drives each net over the B0
+limit less 12%, leaves to slew repair only the nets that the timer still reads
+over on the extracted wires, repairs setup without taking out buffers or
+moving cells, then hold, and routes the changed nets again. The clock tree's
+cells are locked in place for the whole ECO.
 
 Power grid
 ----------
@@ -421,9 +433,15 @@ Inputs may change right at the mean clock arrival
 (``set_input_delay -min 0``), and in a tree that deep, 5% OCV alone asks for
 30 to 100 ps of hold padding on each input bit. Leaf clusters in which at
 least half of the registers sit behind an input port are therefore moved to
-a tap ``PORT_CLOCK_LEAD`` (30 ps at the fast corner) earlier, which the port
-budgets leave room for. A lead of 40 ps put the first pass-through stage
-122.7 ps before the latest register, over the 120 ps skew limit.
+the tap nearest ``PORT_CLOCK_LEAD`` (12 ps) before the mean arrival of the
+registers of their clock at the fast corner, where hold binds, and no tap is
+taken that puts a cluster more than ``PORT_CLOCK_WINDOW`` (34 ps) before that
+mean at the slow corner, where sign-off holds port registers within 45 ps of
+it. The lead grows about twice from the fast corner to the slow one. Hold
+repair pads the inputs that the lead leaves short. On run 28 every register
+of ``clk`` came within 21.4 ps before and 37.1 ps after the mean at SS. A lead
+counted from each cluster's own arrival (30 ps) instead put clusters that the
+tree had already clocked early 81.9 ps before the mean at SS on run 27.
 
 Hold is repaired with a margin of 10 ps on the 5 ps hold uncertainty, so the
 routed lane already meets the 10 ps uncertainty of the B0 revision. The routed

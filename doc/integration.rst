@@ -549,7 +549,7 @@ the abstract written from it differs from that of A0, and sign-off holds the
 pins and outline of each B0 level to its A0 layout. The outline, pins and LEF
 of a level are therefore the same in A0 and B0, and only the GDS, netlist,
 timing models, parasitics and constraints change. Both levels' B0 ECOs have
-run on the A0 layouts of run 20, and the hand-off holds the views of both
+run on the A0 layouts of run 28, and the hand-off holds the views of both
 revisions (*NEAP-TRSV*, Status).
 
 ``make handoff`` writes the views of each revision and level into

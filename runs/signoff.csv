@@ -53,15 +53,15 @@ trsv_lane_b0,bench_cycles,19183
 trsv_lane_b0,bench_solve_rate_pct,91.04
 trsv_lane_b0,bench_workload_end_ns,18437
 trsv_lane_b0,bench_workload_start_ns,197
-trsv_lane_b0,cell_area_um2,10134.1
+trsv_lane_b0,cell_area_um2,10138.1
 trsv_lane_b0,core_area_um2,24275
 trsv_lane_b0,die_area_um2,24275
 trsv_lane_b0,excepted_endpoints,0
 trsv_lane_b0,exceptions,2
-trsv_lane_b0,hold_slack_ns,0.002934
+trsv_lane_b0,hold_slack_ns,0.002803
 trsv_lane_b0,period_ns,0.9
-trsv_lane_b0,power_mw,97.8889
+trsv_lane_b0,power_mw,97.8945
 trsv_lane_b0,setup_slack_ns,0.039404
 trsv_lane_b0,synth_cells,51638
 trsv_lane_b0,timed_endpoints,56710
-trsv_lane_b0,wire_length_um,422413
+trsv_lane_b0,wire_length_um,422243
