@@ -12,6 +12,17 @@ export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_7
   BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 export SRAM_CLOCK_SLEW = 45
 
+# Clock nets of the top held under an aim at the slow corner (flow/scripts/cts_post.tcl)
+# The constraints limit clock paths to 70 ps. The aim leaves room for what routing adds
+# to a clock net's placement estimate at the top: 2 ps at the median and up to 11 ps
+# (runs/clock-slew-1.rst).
+ifeq ($(DESIGN_NAME),neap_trsv)
+export CLOCK_NET_SLEW = 55
+export CLOCK_NET_CELLS = BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CLOCK_NET_GATES = ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
+export CLOCK_NET_ROUNDS = 10
+endif
+
 # Split the feed wires with middle buffers
 # The lane's longest feed wire left 70.9 ps at its pin buffer's input with none, and the
 # top's store macros, up to 160 um from their taps, 99.2 ps with one.

@@ -120,6 +120,166 @@ proc pin_center_um { iterm } {
     [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
+# Worst slew over the input pins of a net, at the slow corner on the current estimate
+proc net_worst_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin ne "" } {
+      set slew [get_property $pin slew_max]
+      if { [string is double -strict $slew] } {
+        set worst [expr { max($worst, $slew) }]
+      }
+    }
+  }
+  return $worst
+}
+
+# Buffers and clock gates that drive a clock net, each with its net
+proc clock_drivers { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [string match "BUF*" $master] } {
+      set output Y
+    } elseif { [string match "ICG*" $master] } {
+      set output GCLK
+    } else {
+      continue
+    }
+    set iterm [$inst findITerm $output]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/$output"]
+    if { $pin ne "" && [sta::is_clock $pin] } {
+      lappend found [list $inst [$iterm getNet]]
+    }
+  }
+  return $found
+}
+
+# Split a clock net in two: a copy of its driver, beside it, takes the half of the
+# loads on the far side of the median along the net's longer side.
+proc split_clock_net { inst net index } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [concat [list $iterm] [pin_center_um $iterm]]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -real -index $axis $loads]
+  lassign [pin_center_um [$inst findITerm Y]] x y
+  set driver_at [expr { $axis == 1 ? $x : $y }]
+  set half [expr { [llength $loads] / 2 }]
+  set low [lrange $loads 0 [expr { $half - 1 }]]
+  set high [lrange $loads $half end]
+  set low_reach [expr { abs($driver_at - [lindex $low 0 $axis]) }]
+  set high_reach [expr { abs([lindex $high end $axis] - $driver_at) }]
+  set moved [expr { $high_reach >= $low_reach ? $high : $low }]
+  set copy [odb::dbInst_create $block [$inst getMaster] "clock_split_$index"]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set output [odb::dbNet_create $block "clock_split_net_$index"]
+  $output setSigType CLOCK
+  [$copy findITerm Y] connect $output
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return 1
+}
+
+# Hold every clock net under CLOCK_NET_SLEW at the slow corner
+# The tree builder aims its slew at the register pins alone; the nets between its own
+# buffers, such as a gated subtree's root net into a row of leaf buffers, can come out
+# over the constraints' 70 ps on clock paths. Each round sizes the driver of each net
+# over the aim one step up CLOCK_NET_CELLS, or CLOCK_NET_GATES for a clock gate, in its
+# own threshold voltage. A buffer's net still over with the largest splits its loads
+# between the driver and a copy of it beside it, both of the tree's own size again, and
+# the net ahead of the pair, often a clock gate's, is sized in a later round. Cells that
+# earlier steps keep (set_dont_touch) stay as they are.
+proc hold_clock_slew { tag } {
+  set aim $::env(CLOCK_NET_SLEW)
+  set sizes $::env(CLOCK_NET_CELLS)
+  set sized 0
+  set split 0
+  for { set round 1 } { $round <= $::env(CLOCK_NET_ROUNDS) } { incr round } {
+    estimate_parasitics -placement
+    set over {}
+    foreach entry [clock_drivers] {
+      lassign $entry inst net
+      if { [$inst isDoNotTouch] } {
+        continue
+      }
+      set worst [net_worst_slew $net]
+      if { $worst > $aim } {
+        lappend over [list $worst $inst $net]
+      }
+    }
+    if { [llength $over] == 0 } {
+      break
+    }
+    foreach entry [lsort -real -decreasing -index 0 $over] {
+      lassign $entry worst inst net
+      if { ![regexp {^((BUF|ICG)x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> cell kind vt] } {
+        continue
+      }
+      if { ![dict exists $::clock_net_start [$inst getName]] } {
+        dict set ::clock_net_start [$inst getName] [$inst getMaster]
+      }
+      set list [expr { $kind eq "ICG" ? $::env(CLOCK_NET_GATES) : $sizes }]
+      set step [expr { [lsearch -exact $list $cell] + 1 }]
+      set master "NULL"
+      if { $step > 0 && $step < [llength $list] } {
+        set master [[ord::get_db] findMaster [lindex $list $step]_ASAP7_75t_$vt]
+      }
+      if { $master != "NULL" } {
+        $inst swapMaster $master
+        incr sized
+      } elseif { $kind eq "BUF" } {
+        $inst swapMaster [dict get $::clock_net_start [$inst getName]]
+        if { [split_clock_net $inst $net $::clock_net_splits] } {
+          incr ::clock_net_splits
+          incr split
+          puts [format "Clock tree: %s (%.1f ps) split in two" [$net getName] $worst]
+        }
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set left {}
+  foreach entry [clock_drivers] {
+    lassign $entry inst net
+    set worst [net_worst_slew $net]
+    if { $worst > $aim } {
+      lappend left [format "%s %.1f ps" [$net getName] $worst]
+    }
+  }
+  puts "Clock tree, $tag: $sized size steps, $split nets split, [llength $left] clock nets over\
+    $aim ps[expr { [llength $left] ? ": [join $left {, }]" : "" }]"
+}
+
+set ::clock_net_start [dict create]
+set ::clock_net_splits 0
+if { [info exists ::env(CLOCK_NET_SLEW)] } {
+  hold_clock_slew "tree"
+}
+
 # Input registers and taps before any macro is hung
 # The lead is held at the fast corner, where hold binds. At the slow corner it is about
 # twice as large, which the macro input paths pay from their setup slack.
@@ -276,6 +436,16 @@ proc place_on_tap { macro chain taps_of pass } {
       set offset [expr { $arrival - $tap_arrival }]
     }
     set error [expr { abs($arrival - $target) + 0.02 * $distance }]
+
+    # A tap whose loads the feed buffer would take over CLOCK_NET_SLEW comes after every
+    # tap that holds it, the least over first, so that the feed buffers, which all aim
+    # at about the same arrival, do not pile onto one tap net.
+    if { [info exists ::env(CLOCK_NET_SLEW)] } {
+      set slew [net_worst_slew $net]
+      if { $slew > $::env(CLOCK_NET_SLEW) } {
+        set error [expr { 1000.0 + $slew }]
+      }
+    }
     if { $error < $best_error } {
       set best_error $error
       set best [list $net $arrival $distance $tap_x $tap_y]
@@ -325,6 +495,12 @@ foreach macro $macros chain $chains {
     [$best getName] $best_error]
 }
 detailed_placement
+
+# Hold the clock nets under the aim again with the feed buffers hung, before the steps
+# that set the port registers' and the lanes' arrivals
+if { [info exists ::env(CLOCK_NET_SLEW)] } {
+  hold_clock_slew "fed"
+}
 
 # Clock the input port registers early
 # An input may change right at the mean clock arrival (set_input_delay -min 0), so a
@@ -484,7 +660,8 @@ if { $port_lead > 0 } {
       lappend ranked [list [expr { abs($arrival + $offset - $target) + 0.05 * $distance }] $net]
     }
 
-    # Keep the best tap whose slow arrival stays within the window
+    # Keep the best tap whose slow arrival stays within the window and whose net stays
+    # under CLOCK_NET_SLEW
     set original [[$driver findITerm A] getNet]
     set best [list $original [expr { abs($current - $target) }]]
     if { $current_slow < $floor } {
@@ -497,7 +674,8 @@ if { $port_lead > 0 } {
       set arrival [clock_arrival $pin fast]
       set arrival_slow [clock_arrival $pin slow]
       if { $arrival ne "" && $arrival_slow ne "" && $arrival_slow >= $floor && \
-             abs($arrival - $target) < [lindex $best 1] } {
+             abs($arrival - $target) < [lindex $best 1] && \
+             (![info exists ::env(CLOCK_NET_SLEW)] || [net_worst_slew $net] <= $::env(CLOCK_NET_SLEW)) } {
         set best [list $net [expr { abs($arrival - $target) }]]
       }
     }
@@ -625,6 +803,13 @@ if { [info exists ::env(BLOCK_LATENCY_SLOW)] && $::env(BLOCK_LATENCY_SLOW) ne ""
 # read 168 ps at sign-off.
 source $::env(FLOW_SCRIPTS)/constant_trees.tcl
 detailed_placement
+
+# Hold the clock nets under the aim once more, after the port clusters' moves and the
+# lane pins' chains. The moves take no tap whose net would go over the aim, so this
+# pass, which would move their arrivals again, has little or nothing left to size.
+if { [info exists ::env(CLOCK_NET_SLEW)] } {
+  hold_clock_slew "built"
+}
 
 # Time with the built tree
 set ::clock_tree_built 1
