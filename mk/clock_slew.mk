@@ -4,6 +4,8 @@ CLOCK_SLEW_LIMIT ?= 70
 CLOCK_SLEW_SHOWN ?= 20
 CLOCK_SLEW_DIR := $(BUILD)/check/clock_slew
 CLOCK_SLEW_LEVELS = $(or $(LEVEL_CHOICE),trsv_lane neap_trsv)
+CLOCK_SLEW_MODES ?= func shift
+CLOCK_SLEW_CORNERS ?= SS TT FF
 
 # LEVEL picks one level; checks.mk gives LEVEL a default, so only a value from the
 # command line or the environment counts here.
@@ -11,29 +13,30 @@ LEVEL_CHOICE = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL))
 
 clock_slew_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 clock_slew_db = $(or $(CLOCK_SLEW_DB),$(BUILD)/$(1)/final.odb)
+clock_slew_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
-# Each level is checked in a session of its own at the slow corner, in mode func. A
-# session that ends without its summary line has failed.
+# Each level is checked in each mode at each corner, in a session of its own. A session
+# that ends without its summary line has failed.
 .PHONY: check-clock-slew
 check-clock-slew:
 	@mkdir -p $(CLOCK_SLEW_DIR)
 	@total_pass=0; total_fail=0; \
-	$(foreach level,$(CLOCK_SLEW_LEVELS), \
-	  log=$(CLOCK_SLEW_DIR)/$(level).log; \
-	  echo "Checking clock slew of $(level), log in $$log"; \
-	  SDC_MODE=func CLOCK_SLEW_LEVEL=$(level) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	$(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS), \
+	  log=$(CLOCK_SLEW_DIR)/$(level)-$(mode)-$(corner).log; \
+	  echo "Checking clock slew of $(level) in $(mode) at $(corner), log in $$log"; \
+	  SDC_MODE=$(mode) CLOCK_SLEW_LEVEL=$(level) CLOCK_SLEW_CORNER=$(corner) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	    CLOCK_SLEW_SHOWN=$(CLOCK_SLEW_SHOWN) CLOCK_SLEW_DB=$(call clock_slew_db,$(level)) \
 	    CLOCK_SLEW_SPEF=$(call clock_slew_results,$(level))/6_final.spef \
 	    CLOCK_SLEW_SDC=constraints/$(level).sdc \
-	    CLOCK_SLEW_LIBS="$(call ci_corner_libs,SS) $(call ci_level_libs,$(level),slow)" \
+	    CLOCK_SLEW_LIBS="$(call ci_corner_libs,$(corner)) $(call ci_level_libs,$(level),$(call clock_slew_view,$(corner)))" \
 	    $(PNR_RUN) scripts/check_clock_slew.tcl > $$log 2>&1; \
 	  awk '/^(Worst clock pins|Clock pins of|Clock-net drivers)/ { show = 1; print; next } !/^  / { show = 0 } show' $$log; \
 	  grep -E '^(PASS|FAIL) ' $$log; \
 	  pass=$$(grep -c '^PASS ' $$log); fail=$$(grep -c '^FAIL ' $$log); \
-	  if ! grep -q '^check_clock_slew $(level): ' $$log; then \
+	  if ! grep -q '^check_clock_slew $(level) slew/$(mode)/$(corner): ' $$log; then \
 	    tail -n 10 $$log | sed 's/^/  | /'; \
-	    echo "FAIL $(level) session: ended without its summary, see $$log"; fail=$$((fail + 1)); \
+	    echo "FAIL $(level) slew/$(mode)/$(corner) session: ended without its summary, see $$log"; fail=$$((fail + 1)); \
 	  fi; \
-	  total_pass=$$((total_pass + pass)); total_fail=$$((total_fail + fail));) \
+	  total_pass=$$((total_pass + pass)); total_fail=$$((total_fail + fail));))) \
 	echo "clock slew: $$total_pass passed, $$total_fail failed"; \
 	test $$total_fail -eq 0

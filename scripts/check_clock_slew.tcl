@@ -1,9 +1,10 @@
-# Clock-net slew at the slow corner
+# Clock-net slew of one level in one mode at one corner
 
-set level $::env(CLOCK_SLEW_LEVEL)
+set level "$::env(CLOCK_SLEW_LEVEL) slew/$::env(SDC_MODE)/$::env(CLOCK_SLEW_CORNER)"
 set limit $::env(CLOCK_SLEW_LIMIT)
 set shown $::env(CLOCK_SLEW_SHOWN)
-puts "Checking clock-net slew of $level against $limit ps at the slow corner"
+puts "Checking clock-net slew of $::env(CLOCK_SLEW_LEVEL) against $limit ps in mode $::env(SDC_MODE)\
+  at corner $::env(CLOCK_SLEW_CORNER)"
 
 set passed 0
 set failed 0
@@ -38,7 +39,7 @@ if { [llength $::env(CLOCK_SLEW_LIBS)] == 0 || [llength $missing] > 0 } {
 }
 check inputs 1 "[llength $::env(CLOCK_SLEW_LIBS)] libraries, database, SPEF and SDC read"
 
-# Load the slow corner
+# Load the corner
 foreach library $::env(CLOCK_SLEW_LIBS) {
   read_liberty $library
 }
