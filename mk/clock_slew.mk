@@ -3,7 +3,7 @@
 CLOCK_SLEW_LIMIT ?= 70
 CLOCK_SLEW_SHOWN ?= 20
 CLOCK_SLEW_DIR := $(BUILD)/check/clock_slew
-CLOCK_SLEW_LEVELS = $(or $(LEVEL_CHOICE),trsv_lane neap_trsv)
+CLOCK_SLEW_LEVELS = $(or $(LEVEL_CHOICE),trsv_lane neap_trsv trsv_lane_b0 neap_trsv_b0)
 CLOCK_SLEW_MODES ?= func shift
 CLOCK_SLEW_CORNERS ?= SS TT FF
 
@@ -11,12 +11,18 @@ CLOCK_SLEW_CORNERS ?= SS TT FF
 # command line or the environment counts here.
 LEVEL_CHOICE = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL))
 
-clock_slew_results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-clock_slew_db = $(or $(CLOCK_SLEW_DB),$(BUILD)/$(1)/final.odb)
+# A level's name ends in _b0 for its B0 revision, whose layout lies in b0/ beside A0's.
+clock_slew_base = $(patsubst %_b0,%,$(1))
+clock_slew_b0 = $(filter %_b0,$(1))
+clock_slew_db = $(or $(CLOCK_SLEW_DB),$(BUILD)/$(call clock_slew_base,$(1))$(if $(call clock_slew_b0,$(1)),/b0)/final.odb)
+clock_slew_spef = $(if $(call clock_slew_b0,$(1)),$(BUILD)/$(call clock_slew_base,$(1))/b0/final.spef,$(BUILD)/$(1)/flow/results/asap7/$(1)/base/6_final.spef)
 clock_slew_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+clock_slew_libs = $(call ci_corner_libs,$(2)) \
+  $(foreach macro,$(if $(filter trsv_lane,$(call clock_slew_base,$(1))),$(LANE_MACROS),$(TOP_MACROS)),$(CI_NLDM)/$(macro).lib) \
+  $(if $(filter neap_trsv,$(call clock_slew_base,$(1))),$(BUILD)/trsv_lane$(if $(call clock_slew_b0,$(1)),/b0)/abstract/trsv_lane_$(call clock_slew_view,$(2)).lib)
 
-# Each level is checked in each mode at each corner, in a session of its own. A session
-# that ends without its summary line has failed.
+# Each level and revision is checked in each mode at each corner, in a session of its
+# own. A session that ends without its summary line has failed.
 .PHONY: check-clock-slew
 check-clock-slew:
 	@mkdir -p $(CLOCK_SLEW_DIR)
@@ -26,9 +32,9 @@ check-clock-slew:
 	  echo "Checking clock slew of $(level) in $(mode) at $(corner), log in $$log"; \
 	  SDC_MODE=$(mode) CLOCK_SLEW_LEVEL=$(level) CLOCK_SLEW_CORNER=$(corner) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	    CLOCK_SLEW_SHOWN=$(CLOCK_SLEW_SHOWN) CLOCK_SLEW_DB=$(call clock_slew_db,$(level)) \
-	    CLOCK_SLEW_SPEF=$(call clock_slew_results,$(level))/6_final.spef \
+	    CLOCK_SLEW_SPEF=$(call clock_slew_spef,$(level)) \
 	    CLOCK_SLEW_SDC=constraints/$(level).sdc \
-	    CLOCK_SLEW_LIBS="$(call ci_corner_libs,$(corner)) $(call ci_level_libs,$(level),$(call clock_slew_view,$(corner)))" \
+	    CLOCK_SLEW_LIBS="$(call clock_slew_libs,$(level),$(corner))" \
 	    $(PNR_RUN) scripts/check_clock_slew.tcl > $$log 2>&1; \
 	  awk '/^(Worst clock pins|Clock pins of|Clock-net drivers)/ { show = 1; print; next } !/^  / { show = 0 } show' $$log; \
 	  grep -E '^(PASS|FAIL) ' $$log; \
