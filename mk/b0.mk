@@ -10,7 +10,7 @@
 # may take, with the slew in ps that they aim at
 # The margin of 12 % allows for sign-off's extraction, which read 115.7 ps on a pin of
 # the B0 top of run 27 that the ECO's own read under 110 ps with a margin of 8 %.
-B0_SETTINGS := B0_SLEW_MARGIN=12 B0_HOLD_MARGIN=3 B0_SETUP_MARGIN=5 B0_BUFFER_PERCENT=2 \
+B0_SETTINGS := B0_SLEW_MARGIN=12 B0_SETUP_MARGIN=5 B0_BUFFER_PERCENT=2 \
   B0_ROUNDS=4 B0_MOVE_LIMIT=10 B0_PAD_CELL=HB1xp67_ASAP7_75t_R B0_PAD_DELAY=15 \
   B0_ROUTE_RETRIES=3 B0_ROUTE_REACH=1 \
   B0_SIZE_UP_CELLS="BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f" B0_SIZE_UP_SLEW=95
@@ -55,7 +55,10 @@ endef
 # change to its flow.
 LANE_B0_VIEWS := $(BUILD)/trsv_lane/b0/abstract
 
-$(eval $(call b0_rules,lane,trsv_lane,,))
+# The lane's hold margin in ps; the top's is with its other settings below.
+LANE_B0_SETTINGS := B0_HOLD_MARGIN=3
+
+$(eval $(call b0_rules,lane,trsv_lane,,$(LANE_B0_SETTINGS)))
 
 $(LANE_B0_VIEWS)/trsv_lane.lef: $(BUILD)/trsv_lane/b0/final.gds flow/scripts/write_views.tcl
 	@mkdir -p $(LANE_B0_VIEWS)
@@ -87,8 +90,12 @@ TOP_B0_BLOCK_VARS := BLOCK_VIEW_LEFS=$(abspath $(LANE_B0_VIEWS)/trsv_lane.lef) \
 # read up to 36 ps more slew than the ECO's own on such nets of run 28, and at most
 # 6.2 ps more on the rest. The lane's pins read within 7.4 ps of the ECO's own in
 # sign-off on run 28, so the lane has no such rule.
+#
+# The top's hold margin is 9 ps, where the lane's is 3. Flat timing, whose port budgets
+# count from the mean arrival over both levels, reads hold at the top's input port
+# registers up to 5.6 ps under the ECO's own timing of the top alone (run 30).
 TOP_B0_SETTINGS := B0_LONG_RUN=60 B0_LONG_RUN_MARGIN=35 B0_LONG_RUN_SLACK=50 \
-  B0_LONG_RUN_CELLS="BUFx16f BUFx24"
+  B0_LONG_RUN_CELLS="BUFx16f BUFx24" B0_HOLD_MARGIN=9
 
 $(eval $(call b0_rules,top,neap_trsv,$(LANE_B0_VIEW_FILES),$(TOP_B0_BLOCK_VARS) $(TOP_B0_SETTINGS)))
 
