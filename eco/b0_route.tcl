@@ -159,6 +159,15 @@ proc long_net { net } {
 }
 set ::long_runs [dict create]
 
+# Whether a signal net has B0_LONG_HOLD_WIRE um of routed wire or more
+proc long_wire { net } {
+  if { [$net getSigType] eq "CLOCK" || [$net getWire] == "NULL" } {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { [[$net getWire] getLength] >= $::env(B0_LONG_HOLD_WIRE) * $dbu }]
+}
+
 # The database net of a pin or port name
 proc pin_net { name } {
   set object [get_pins -quiet $name]
@@ -422,6 +431,30 @@ proc size_up_drivers { nets } {
   return $sized
 }
 
+# Put a delay cell of B0_PAD_CELL before a load pin, beside its cell
+# The pin's cell and net may be kept (set_dont_touch), as registers are in this ECO; the
+# flags are lifted for the insertion alone, which leaves the kept cell where it stands.
+proc pad_end { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set kept_inst [$inst isDoNotTouch]
+  set kept_net [expr { $net != "NULL" && [$net isDoNotTouch] }]
+  $inst setDoNotTouch 0
+  if { $kept_net } {
+    $net setDoNotTouch 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(B0_PAD_CELL) -load_pins $pin \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name hold -net_name hold_net
+  $inst setDoNotTouch $kept_inst
+  if { $kept_net } {
+    $net setDoNotTouch 1
+  }
+}
+
 # Count what B0 must still mend in both modes
 proc misses { } {
   set slew 0
@@ -602,13 +635,54 @@ for { set round 1 } { $round <= $::env(B0_ROUNDS) } { incr round } {
       incr short
       continue
     }
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $::env(B0_PAD_CELL) -load_pins $pin \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name hold -net_name hold_net
+    pad_end $pin
     incr padded
   }
   puts "B0 round $round: $padded delay cells padded by hand, $short ends without setup room"
+
+  # Pad the ends behind long nets that hold by less than B0_LONG_HOLD
+  # Sign-off's extraction also reads less hold at SS than this ECO's own on paths
+  # through long nets: on the B0 top of run 30, the pass-through input
+  # mrb_in_data[451], through nets of 62 and 89 um, read +9.6 ps here and -1.2 ps in
+  # sign-off. An end whose data path has a signal net of B0_LONG_HOLD_WIRE um of wire
+  # or more and holds by less than B0_LONG_HOLD at a scene gets a delay cell before its
+  # load pin, where its setup slack pays for it.
+  if { [info exists ::env(B0_LONG_HOLD)] } {
+    set long_ends [dict create]
+    foreach mode {shift func} {
+      read_mode $mode
+      foreach scene $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -scenes $scene \
+                        -slack_max $::env(B0_LONG_HOLD) -group_path_count 100000 -endpoint_path_count 1] {
+          set pin [get_property $path endpoint]
+          set name [get_full_name $pin]
+          if { [dict exists $long_ends $name] || [dict exists $ends $name] } {
+            continue
+          }
+          foreach point [get_property $path points] {
+            set net [pin_net [get_full_name [get_property $point pin]]]
+            if { $net != "NULL" && [long_wire $net] } {
+              dict set long_ends $name $pin
+              break
+            }
+          }
+        }
+      }
+    }
+    set padded 0
+    set short 0
+    dict for { name pin } $long_ends {
+      set setup [get_property $pin slack_max]
+      if { $setup eq "" || $setup < $::env(B0_SETUP_MARGIN) + $::env(B0_PAD_DELAY) } {
+        incr short
+        continue
+      }
+      pad_end $pin
+      incr padded
+    }
+    puts "B0 round $round: [dict size $long_ends] ends behind long nets under $::env(B0_LONG_HOLD) ps of\
+      hold, $padded padded, $short without setup room"
+  }
 
   # Legalize with the cells of the round locked, so that only new and resized cells move
   set locked {}

@@ -91,11 +91,12 @@ TOP_B0_BLOCK_VARS := BLOCK_VIEW_LEFS=$(abspath $(LANE_B0_VIEWS)/trsv_lane.lef) \
 # 6.2 ps more on the rest. The lane's pins read within 7.4 ps of the ECO's own in
 # sign-off on run 28, so the lane has no such rule.
 #
-# The top's hold margin is 9 ps, where the lane's is 3. Flat timing, whose port budgets
-# count from the mean arrival over both levels, reads hold at the top's input port
-# registers up to 5.6 ps under the ECO's own timing of the top alone (run 30).
+# Ends of the top behind a net of 60 um of wire or more must hold by 15 ps in the ECO's
+# timing (B0_LONG_HOLD_WIRE, B0_LONG_HOLD), where the other ends keep the margin of 3 ps:
+# on run 30 sign-off read such an end 10.8 ps under the ECO's timing, and flat timing
+# one 5.6 ps under it.
 TOP_B0_SETTINGS := B0_LONG_RUN=60 B0_LONG_RUN_MARGIN=35 B0_LONG_RUN_SLACK=50 \
-  B0_LONG_RUN_CELLS="BUFx16f BUFx24" B0_HOLD_MARGIN=9
+  B0_LONG_RUN_CELLS="BUFx16f BUFx24" B0_HOLD_MARGIN=3 B0_LONG_HOLD_WIRE=60 B0_LONG_HOLD=15
 
 $(eval $(call b0_rules,top,neap_trsv,$(LANE_B0_VIEW_FILES),$(TOP_B0_BLOCK_VARS) $(TOP_B0_SETTINGS)))
 
