@@ -262,10 +262,11 @@ Murphi models run by ``make model`` in *Protocol model*.
      - A middle buffer placed on a store macro may be legalized about 21 um
        off its line, which leaves one feed segment long.
      - low
-     - Open. Sizing the tree's drivers for 50 ps at their loads was tried in
-       run 19, and its routed tree read 280 ps at one leaf buffer's input, so
-       it was not kept. The own clock-net check reads every clock pin and is
-       listed in ``signoff/pending``.
+     - Closed at the top's clock nets. The clock tree hook holds every clock
+       net of the top under 55 ps at SS on the placement estimate, and the
+       feed buffers take no tap that would break that, so every clock pin of
+       both levels and revisions is within 70 ps in both modes at SS, TT and
+       FF (run 30, worst 62.4 ps). A long feed segment itself stays possible.
      - ``make check-clock-slew``
    * - R30
      - The bump grid keeps its six rows in the taller die, so the north gap

@@ -326,9 +326,21 @@ straight run of 60 um or more on one layer must come 35% under the limit
 where it has 50 ps of setup slack: the input port band nets cross a lane on
 M7, where no buffer can stand, and sign-off's extraction reads up to 36 ps
 more slew on such runs than the ECO's own. Their drivers, the band's
-``BUFx12f`` cells among them, may be sized on to ``BUFx16f`` and ``BUFx24``;
-in the B0 top of run 29 five band buffers and one other buffer are ``BUFx24``
-cells for it.
+``BUFx12f`` cells among them, may be sized on to ``BUFx16f`` and ``BUFx24``
+for it.
+
+Hold in the B0 ECO aims at 3 ps over the 10 ps of uncertainty. At the top, an
+end whose data path has a signal net of 60 um of wire or more must hold by
+15 ps in the ECO's own timing, and gets a delay cell before its load pin where
+its setup slack pays for it: sign-off's extraction read such an end, a
+pass-through input behind nets of 62 and 89 um, 10.8 ps under the ECO's timing
+(``runs/clock-slew-1.rst``). In the B0 top of run 30 the rule padded 538
+ends.
+
+The top's A0 ECO lets its setup repair spend 10% of area for 1% of the
+period (``ECO_AREA_PER_PERIOD``), against the router's default of 1.2%: the
+top's core is 38.5% full, and at the default price the repair stops short on
+long port nets that carry chains of small buffers.
 
 Power grid
 ----------
@@ -385,6 +397,31 @@ reaches through buffers alone, so that nothing is ever hung behind a clock
 gate. After the tree, the nets are repaired for slew and then timing is
 repaired with the constraints read again and the clocks propagated.
 
+The tree builder aims its slew at the register pins alone. The nets between
+its own buffers can come out over the 70 ps that the constraints allow on
+clock paths, most of all the root net of a gated subtree, which runs into a
+row of leaf buffers. At the top the hook therefore holds every clock net
+under ``CLOCK_NET_SLEW``, 55 ps at the slow corner on the placement estimate:
+right after the tree, again once the feed buffers hang, and once more after
+the port clusters and the lanes' chains are set. Each pass sizes a net's
+driver one step up (``BUFx4`` to ``BUFx24``, clock gates ``ICGx1`` to
+``ICGx5``), and a buffer's net still over at ``BUFx24`` splits its loads
+between the driver and a copy beside it. The feed buffers and the port
+clusters take no tap whose net would go over the aim, so the last pass
+leaves their arrivals as set. Routing adds 2 ps at the median and up to
+11 ps to a clock net's placement estimate at the top
+(``runs/clock-slew-1.rst``). The lane's tree stays as the builder leaves it.
+
+====================  ==========================================
+worst clock pin       ``make check-clock-slew``, run 30, SS
+====================  ==========================================
+lane                  60.1 ps, a register clock pin
+top                   59.4 ps, a feed buffer's input
+====================  ==========================================
+
+At TT and FF, and in mode ``shift``, every clock pin of both levels reads
+less or the same.
+
 The SRAM clock pins are taken off the clock net before the tree is built. Each
 macro then gets a chain of two buffers of its own: a feed buffer at a tap,
 which loads the tap with one input, and a pin buffer beside the macro clock
@@ -400,8 +437,13 @@ hold buffers.
 SRAM lead after the tree    fast corner      slow corner
 ==========================  ===============  ================
 lane, 11 macros             44.7 to 50.7 ps  84.1 to 98.6 ps
-top, 12 store macros        40.1 to 61.6 ps  89.0 to 138.9 ps
+top, 12 store macros        5.0 to 50.8 ps   21.6 to 114.1 ps
 ==========================  ===============  ================
+
+At the top, the taps that hold the slew aim with a feed buffer on them
+arrive up to 46 ps later than the lead asks for one macro
+(``u_store.g_bank[3].g_macro[1]``, 5.0 ps), and hold repair pads the macro
+inputs that the shorter lead leaves short (run 30).
 
 The store macros lie at the ends of the spine, where few tree nets arrive at
 the right time, and their feed wires run up to 214 um. With two buffers, the
