@@ -519,3 +519,13 @@ um2, macros and lane blocks included.
      - 0
      - 147,975 (die)
      - ``b0-long-runs-1.rst``
+   * - run 30: the top again from the clock tree, every clock net held under 55 ps on its estimate (drivers sized or split, feed buffers and port clusters kept off taps over it), the ECO's setup repair at 10 % of area per 1 % of period; its B0 with ends behind nets of 60 um or more padded to 15 ps of hold
+     - top A0 and B0 (lane of run 27 and B0 lane of run 28, rebuilt byte for byte)
+     - A0 and B0 SIGNOFF OPEN on the placement ``tool:`` row alone (28 and 29 passed); lane A0 and B0 SIGNOFF PASS; every clock pin within 70 ps
+     - +20.9 (A0), +16.1 (B0) in sign-off
+     - 0
+     - +5.2 (A0), +0.7 (B0)
+     - --
+     - 0
+     - 147,975 (die)
+     - ``clock-slew-1.rst``
